@@ -19,7 +19,7 @@ ROUTE_SETUP_GATE ?= 1
 export INSERT_SLOTS PLACE_DENSITY ROUTE_SETUP_GATE
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/metrics.mk
 include scripts/ci.mk
 ifneq ($(wildcard model/model.mk),)

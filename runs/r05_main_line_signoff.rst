@@ -7,7 +7,7 @@ The flow of commit 13eb2a7 (RTL 7cf22e2) took the block from synthesis to a fill
 on that layout, with ``-j 10``, in 77 minutes (``signoff run signoff/mpatx.toml``, output in a
 folder of its own). The configuration carried the capture-mode [[crossing]] entry of 7486a1b.
 
-Flow figures (``make flow-gate``, ``make eqcheck``):
+Flow figures (``make flow-gate``, ``make equivalence``):
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,7 @@ layout, byte for byte apart from the tools' header lines (the GDS differs only i
 stamp). The figures below come from that build and from the whole sign-off run on the layout
 (``signoff run signoff/mpatx.toml -j 10 --record``).
 
-Flow and own checks (``make flow-gate eqcheck check-floorplan scan-check reset-xcheck metrics
+Flow and own checks (``make flow-gate equivalence check-floorplan scan-check reset-xcheck metrics
 bumps-check shift-ir``, all passing, each bad case failing):
 
 .. list-table::

@@ -3,34 +3,49 @@
 SIGNOFF_CONFIG := signoff/mpatx.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-sources ci-flow ci-early ci-own signoff signoff-own shift-ir
+CI_PASSED = $(BUILD)/ci-passed.txt
+CI_STEPS := ci-sources ci-flow ci-early ci-own
 
-# Everything that a landing must pass
-ci: ci-sources ci-flow ci-early ci-own
-	@echo "ci: every step passed"
-	@echo "5 passed, 0 failed"
+.PHONY: ci ci-start $(CI_STEPS) signoff signoff-own shift-ir
+
+# Everything that a landing must pass. Each step adds its name to the list
+# once it has passed, and the summary counts that list, so a step that did
+# not run is not counted.
+ci: ci-start $(CI_STEPS)
+	@echo "ci: steps that ran and passed:"
+	@sed 's/^/  /' $(CI_PASSED)
+	@passed=$$(wc -l < $(CI_PASSED)); echo "ci: $$passed of $(words $(CI_STEPS)) steps passed"; test $$passed -eq $(words $(CI_STEPS))
+
+ci-start:
+	@mkdir -p $(BUILD)
+	@rm -f $(CI_PASSED)
+	@touch $(CI_PASSED)
 
 # Sources, bench, coverage and mutants
 ci-sources:
 	@echo "ci: sign-off of the sources and the bench"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci
+	@echo "ci-sources: signoff --only $(CI_CHECKS)" >> $(CI_PASSED)
 
 # The flow at full size through detailed routing, its own gate and the equivalence proof
 ci-flow:
 	@echo "ci: flow through detailed routing"
 	$(MAKE) final
 	$(MAKE) flow-gate
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
+	@echo "ci-flow: final, flow-gate, equivalence" >> $(CI_PASSED)
 
 # Constraints and taps on the placed database
 ci-early:
 	@echo "ci: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff-early
+	@echo "ci-early: signoff --early on the placed DEF" >> $(CI_PASSED)
 
 # The project's own checks
 ci-own:
 	@echo "ci: floorplan, scan, reset, metric and bump checks"
 	$(MAKE) check-floorplan scan-check reset-xcheck metrics bumps-check
+	@echo "ci-own: check-floorplan, scan-check, reset-xcheck, metrics, bumps-check" >> $(CI_PASSED)
 
 # Rebuild every stage and run the whole sign-off and the project's own checks
 signoff: final signoff-own

@@ -6,7 +6,7 @@
 
 EQCHECK_JOB := tools/eqcheck_job.py
 EQCHECK_THREADS := 4
-EQCHECK_DIR = $(shell realpath -m $(BUILD)/eqcheck)
+EQCHECK_DIR = $(shell realpath -m $(BUILD)/equivalence)
 EQCHECK_NETLIST ?= $(FINAL_DIR)/final.v
 EQCHECK_CLOCKS := clk tck
 EQCHECK_VERSION := 0.14.0
@@ -61,17 +61,17 @@ define eqcheck_run
 	  echo "eqcheck $(1): exit $$status, $$(tail -n 1 runtime.txt)"; test $$status $(if $(filter fail,$(2)),-ne 0,-eq $(2)); }
 endef
 
-.PHONY: eqcheck-synth eqcheck eqcheck-bad
+.PHONY: equivalence-synth equivalence equivalence-bad
 
 # Synthesized netlist against the RTL, guided by the synthesis stages
-eqcheck-synth: $$(SYNTH_DIR)/mpatx.v
-	@test -d $(SYNTH_DIR)/stages || { echo "eqcheck-synth: $(SYNTH_DIR)/stages is missing, so synthesis wrote no stages"; exit 1; }
+equivalence-synth: $$(SYNTH_DIR)/mpatx.v
+	@test -d $(SYNTH_DIR)/stages || { echo "equivalence-synth: $(SYNTH_DIR)/stages is missing, so synthesis wrote no stages"; exit 1; }
 	$(call eqcheck_prepare,synth,$(SYNTH_DIR)/mpatx.v,,)
 	$(call eqcheck_run,synth,0)
 
 # Last netlist of the flow, scan stitched, against the RTL
-eqcheck: $$(EQCHECK_NETLIST) $$(SYNTH_DIR)/mpatx.v
-	@test -d $(SYNTH_DIR)/stages || { echo "eqcheck: $(SYNTH_DIR)/stages is missing, so synthesis wrote no stages"; exit 1; }
+equivalence: $$(EQCHECK_NETLIST) $$(SYNTH_DIR)/mpatx.v
+	@test -d $(SYNTH_DIR)/stages || { echo "equivalence: $(SYNTH_DIR)/stages is missing, so synthesis wrote no stages"; exit 1; }
 	$(call eqcheck_prepare,layout,$(EQCHECK_NETLIST),layout,)
 	$(call eqcheck_run,layout,0)
 
@@ -81,19 +81,19 @@ eqcheck: $$(EQCHECK_NETLIST) $$(SYNTH_DIR)/mpatx.v
 # layout netlist with its first XOR2x2 turned into an XNOR2x2, end with no
 # answer (exit 2) rather than a difference, so for them only a pass counts
 # as a miss.
-EQCHECK_BAD_PATCH := tests/cases/eqcheck_tvalid_in_reset.patch
-EQCHECK_BAD_CRC_PATCH := tests/cases/eqcheck_crc_polynomial.patch
+EQCHECK_BAD_PATCH := tests/cases/equivalence_tvalid_in_reset.patch
+EQCHECK_BAD_CRC_PATCH := tests/cases/equivalence_crc_polynomial.patch
 
-eqcheck-bad: $$(EQCHECK_NETLIST) $$(SYNTH_DIR)/mpatx.v
-	@test -d $(SYNTH_DIR)/stages || { echo "eqcheck-bad: $(SYNTH_DIR)/stages is missing, so synthesis wrote no stages"; exit 1; }
-	@echo "eqcheck-bad: bad case $(notdir $(EQCHECK_BAD_PATCH)), expected to differ"
+equivalence-bad: $$(EQCHECK_NETLIST) $$(SYNTH_DIR)/mpatx.v
+	@test -d $(SYNTH_DIR)/stages || { echo "equivalence-bad: $(SYNTH_DIR)/stages is missing, so synthesis wrote no stages"; exit 1; }
+	@echo "equivalence-bad: bad case $(notdir $(EQCHECK_BAD_PATCH)), expected to differ"
 	$(call eqcheck_prepare,bad_rtl,$(SYNTH_DIR)/mpatx.v,,$(EQCHECK_BAD_PATCH))
 	$(call eqcheck_run,bad_rtl,1)
-	@echo "eqcheck-bad: bad case $(notdir $(EQCHECK_BAD_CRC_PATCH)), expected to fail"
+	@echo "equivalence-bad: bad case $(notdir $(EQCHECK_BAD_CRC_PATCH)), expected to fail"
 	$(call eqcheck_prepare,bad_crc,$(SYNTH_DIR)/mpatx.v,,$(EQCHECK_BAD_CRC_PATCH))
 	$(call eqcheck_run,bad_crc,fail)
-	@echo "eqcheck-bad: bad case $(notdir $(EQCHECK_NETLIST)) with an XOR2x2 turned into an XNOR2x2, expected to fail"
+	@echo "equivalence-bad: bad case $(notdir $(EQCHECK_NETLIST)) with an XOR2x2 turned into an XNOR2x2, expected to fail"
 	$(call eqcheck_prepare,bad_layout,$(EQCHECK_NETLIST),layout,)
 	python3 $(EQCHECK_JOB) mutate --netlist $(EQCHECK_DIR)/bad_layout/in/mpatx_net.v --from XOR2x2_ASAP7_75t_R --to XNOR2x2_ASAP7_75t_R
 	$(call eqcheck_run,bad_layout,fail)
-	@echo "eqcheck-bad: pass"
+	@echo "equivalence-bad: pass"
