@@ -560,9 +560,9 @@ BIST_STATUS. It has no boundary-scan register. BIST_CTRL holds the start bit and
 backgrounds (solid, inverse solid, checkerboard, inverse checkerboard). On each enabled background
 the sequencer runs March C- at speed on all twenty macros in parallel, as ``up(w0); up(r0,w1);
 up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``. That is 10 operations per address, 2,560 cycles per
-background and 10,240 requests for all four. ``done`` rises 10,249 ``clk`` cycles after the
+background and 10,240 requests for all four. ``done`` rises 10,251 ``clk`` cycles after the
 cycle in which the start bit rises: 2 in the start synchronizer, 1 to ``bist_active``, 1 to the
-first request, 10,239 to the last and 6 of drain. The synchronizer can add one cycle when the start
+first request, 10,239 to the last and 8 from the last read to the verdict. The synchronizer can add one cycle when the start
 bit changes close to a ``clk`` edge. The collar of each macro compares the read data of read
 requests only and keeps a fail flag and the first failing address. Start crosses into ``clk``
 through ``sync_2ff``, and done and the results cross back as a synchronized done beside held
