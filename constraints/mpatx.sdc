@@ -44,8 +44,12 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 
 # Hold scan_mode at its level in this mode
 set_case_analysis $scan_mode_value [get_ports scan_mode]
-# Hold scan_en at its level in this mode
-set_case_analysis $scan_en_value [get_ports scan_en]
+
+# Hold scan_en at its level outside shift. In shift it is timed like any
+# scan input, from its budget to every SE pin and test enable.
+if {$mpatx_mode ne "shift"} {
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
 
 # Memory BIST mode drives every SRAM wrapper from its BIST port. The
 # wrapper's select register follows bist_sel, which changes only as a run
@@ -56,11 +60,10 @@ if {$mpatx_mode eq "mbist"} {
 }
 
 # In shift the wrappers hold each macro's request low and its clock gate
-# closed, so the macros neither sample nor drive new data. Their arcs are
-# disabled in this mode, and their read data, which holds, is taken as 0,
-# so that the read-data registers, whose D pins scan_en leaves unselected,
-# are not reported as unconstrained ends. The macro clock pins stay without
-# a clock here, as designed.
+# closed while scan_en is high, so the macros neither sample nor drive new
+# data. Their arcs are disabled in this mode, and their read data, which
+# holds, is taken as 0, so that the read-data registers are not reported as
+# unconstrained ends.
 if {$mpatx_mode eq "shift"} {
   set sram_macros [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
   set_disable_timing $sram_macros
@@ -117,6 +120,16 @@ set_input_delay {*}$clk_outside -max [expr {0.50 * $clk_period}] $scan_in_ports
 set_input_delay {*}$clk_outside -min 0 $scan_in_ports
 set_output_delay {*}$clk_outside -max [expr {0.50 * $clk_period}] [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]
+
+# The TDO register is the only falling-edge register on a chain. scan_en
+# changes half a shift period after a rising edge and then holds for at
+# least the whole next shift cycle, as the scan protocol requires.
+if {$mpatx_mode eq "shift"} {
+  # The TDO register takes a change of scan_en at the falling edge one period later
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -fall_to [get_clocks tck]
+  # Its hold check stays at the falling edge before that one
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -fall_to [get_clocks tck]
+}
 
 # TAP
 set tap_in [get_ports {tms tdi trst_n}]

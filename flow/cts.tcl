@@ -61,17 +61,6 @@ if {$tck_bare} {
 # drives both clocks with one shift clock, and the paths between the TAP and
 # the core, scan hops among them, would otherwise need about 150 ps of hold
 # buffers each.
-proc register_latency {clock corner} {
-  set latencies {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]]} {
-      continue
-    }
-    lappend latencies [clock_latency $pin $corner $clock]
-  }
-  mean $latencies
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set clk_latency [dict create]
@@ -273,6 +262,12 @@ read_sdc constraints/mpatx_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Port registers more than 20 ps from the mean clock arrival go to a nearby
+# leaf of their own tree or gated branch that is nearer it. The flow's port
+# skew limit is 32 ps, and routing moved such arrivals by up to 9 ps after
+# this stage estimated them (run r07).
+puts "cts: [balance_port_registers 20.0 40.0 $tree_buffer] port registers moved to another leaf"
+
 # Repair setup at both corners in the functional, BIST and capture modes,
 # then hold in those modes, then hold with shift mode added, whose scan hops
 # between clk and tck the others leave untimed for hold. Each repair sees
@@ -295,7 +290,12 @@ write_new_instances $before $out_dir/hold_inserted_func.txt {^hold\d+$}
 add_mode shift
 estimate_parasitics -placement
 set before [instance_names]
+
+# scan_en is timed in shift, so open its tree to the hold repair. The delay
+# buffers that go in front of its SE pins then join the kept tree.
+protect_scan_enable 0
 repair_timing -hold -hold_margin 5
+puts "scan_en: [protect_scan_enable 1] buffers and inverters kept"
 write_new_instances $before $out_dir/hold_inserted_shift.txt {^hold\d+$}
 detailed_placement
 check_placement -verbose

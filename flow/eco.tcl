@@ -42,13 +42,17 @@ report_check_types -max_slew -violators
 # the worst 15% over.
 set before [instance_names]
 global_route -start_incremental
+
 protect_scan_enable 0
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin 15
 read_sdc constraints/mpatx_func.sdc
 set_propagated_clock [all_clocks]
 puts "scan_en: [protect_scan_enable 1] buffers and inverters kept"
-repair_timing -setup -setup_margin 2
+# On routed wires the setup repair changes only the cells of failing paths.
+# Left to size all cells together, it resized 14,876 cells and rerouted
+# 4,570 nets, and lost 26 ps.
+repair_timing -setup -setup_margin 2 -few_cells
 set before_hold [instance_names]
 repair_timing -hold -hold_margin 2
 write_new_instances $before_hold $out_dir/hold_inserted_eco.txt {^hold\d+$}
@@ -60,6 +64,24 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rp
 # Detailed routing of what changed
 file delete $out_dir/route_drc.rpt
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+read_extracted $out_dir
+puts "eco: round 1, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# Further rounds on the failing paths alone while the routed setup stays
+# under 1 ps. The hold buffers of the first round and their rerouted nets
+# took a layout from +9.0 ps to -0.3 ps.
+set round 1
+while {[sta::worst_slack -max] < 1.0 && $round < 3} {
+  incr round
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 3 -few_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+  file delete $out_dir/route_drc.rpt
+  detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+  read_extracted $out_dir
+  puts "eco: round $round, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+}
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 
 # Router markers, antenna violations and nets left without wire, as the
@@ -91,9 +113,11 @@ foreach name [lrange $unrouted 0 19] {
 close $report
 puts [read [open $out_dir/route_counts.txt]]
 
-read_extracted $out_dir
 puts "eco: after, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 report_check_types -max_slew -violators
+
+set bare [bare_ports]
+puts "eco: [llength $bare] ports without their own buffer [lrange $bare 0 9]"
 
 write_db $out_dir/eco.odb
 write_def $out_dir/eco.def

@@ -23,6 +23,101 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins -extend_to_boundary
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins -extend_to_boundary
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+# Channel straps. The rows in the channels between the SRAM columns end
+# 1.08 um short of the macros, where the taps' halo stops them, so the
+# straps of the regular pitch that fall in those halos meet no rail. The
+# r07 sign-off found every drop over 2.4% at clock buffers in the channels,
+# each fed along up to 4 um of rail from a single M2-to-M5 via stack. So
+# each channel gets more straps of both nets, until no point of its rails
+# lies more than 2 um from a strap of its own net.
+set strap_pitch 5.4
+set strap_offsets {VSS 0.3 VDD 3.0}
+set rail_reach 2.0
+set strap_clearance 0.6
+set row_halo 1.08
+proc channel_spans {} {
+  set spans {}
+  set columns {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::macro_master} {
+      set box [$inst getBBox]
+      lappend columns [list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]]
+    }
+  }
+  set columns [lsort -unique -real -index 0 $columns]
+  for {set index 1} {$index < [llength $columns]} {incr index} {
+    set left [lindex $columns [expr {$index - 1}] 1]
+    set right [lindex $columns $index 0]
+    if {$right - $left > 2 * $::row_halo} {
+      lappend spans [list [expr {$left + $::row_halo}] [expr {$right - $::row_halo}]]
+    }
+  }
+  return $spans
+}
+proc grid_straps {net low high} {
+  set first [dict get $::strap_offsets $net]
+  set straps {}
+  for {set x [expr {$first + ceil(($low - 3.0 - $first) / $::strap_pitch) * $::strap_pitch}]} {$x <= $high + 3.0} {set x [expr {$x + $::strap_pitch}]} {
+    lappend straps $x
+  }
+  return $straps
+}
+set channel_straps {}
+foreach span [channel_spans] {
+  lassign $span low high
+  set taken [concat [grid_straps VDD $low $high] [grid_straps VSS $low $high]]
+  foreach net {VSS VDD} {
+    set own [grid_straps $net $low $high]
+
+    # Walk the rail from its west end. Where no strap of this net covers
+    # the next stretch, add one as near its ideal place as the others allow.
+    set covered $low
+    while {$covered < $high - 1e-6} {
+      set reach_end ""
+      foreach x $own {
+        if {abs($x - $covered) <= $rail_reach + 1e-6 && ($reach_end eq "" || $x + $rail_reach > $reach_end)} {
+          set reach_end [expr {$x + $rail_reach}]
+        }
+      }
+      if {$reach_end ne "" && $reach_end > $covered + 1e-6} {
+        set covered $reach_end
+        continue
+      }
+      set ideal [expr {min($covered + $rail_reach, $high)}]
+      set best ""
+      for {set step 0} {$step <= 25 && $best eq ""} {incr step} {
+        foreach x [list [expr {$ideal - 0.054 * $step}] [expr {$ideal + 0.054 * $step}]] {
+          if {abs($x - $covered) > $rail_reach} {
+            continue
+          }
+          set clear 1
+          foreach other $taken {
+            if {abs($other - $x) < $strap_clearance} {
+              set clear 0
+            }
+          }
+          if {$clear} {
+            set best [expr {round($x * 250) / 250.0}]
+            break
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "pdn: no room for a $net strap in the channel from $low to $high um"
+      }
+      lappend taken $best
+      lappend own $best
+      lappend channel_straps [list $net $best]
+      set covered [expr {$best + $rail_reach}]
+    }
+  }
+}
+foreach strap $channel_straps {
+  lassign $strap net x
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 100.0 -offset $x -number_of_straps 1 -nets $net
+}
+puts "pdn: [llength $channel_straps] channel straps on M5: $channel_straps"
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 

@@ -182,6 +182,10 @@ if {[file exists flow/scan_stitch.tcl]} {
 # buffer the nets again from the stitched placement
 set before [instance_names]
 remove_buffers
+
+# Buffer every signal port at its pin, so that no port meets logic
+buffer_ports_at_pins
+detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -119,8 +119,20 @@ write_new_instances $before $out_dir/hold_inserted_func.txt {^hold\d+$}
 add_mode shift
 estimate_parasitics -global_routing
 set before [instance_names]
+
+# scan_en is timed in shift, so open its tree to the hold repair. The delay
+# buffers that go in front of its SE pins then join the kept tree.
+protect_scan_enable 0
 repair_timing -hold -hold_margin 5
+puts "scan_en: [protect_scan_enable 1] buffers and inverters kept"
 write_new_instances $before $out_dir/hold_inserted_shift.txt {^hold\d+$}
+detailed_placement
+
+# Win back the setup that the hold buffers and their legalization took, on
+# the cells of the failing paths alone. After 3,249 hold buffers one layout
+# went from +15.2 ps to -39.2 ps at an SRAM's write data.
+estimate_parasitics -global_routing
+repair_timing -setup -few_cells
 detailed_placement
 check_placement -verbose
 

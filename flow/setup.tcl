@@ -148,6 +148,19 @@ proc mean {values} {
   expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
 
+# Mean clock latency of a clock's registers, macros and clock gates aside
+proc register_latency {clock corner} {
+  set latencies {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]]} {
+      continue
+    }
+    lappend latencies [clock_latency $pin $corner $clock]
+  }
+  mean $latencies
+}
+
 # Buffers and inverters of the scan_en tree, from the port to the pins
 proc scan_enable_tree {} {
   set block [ord::get_db_block]
@@ -172,6 +185,9 @@ proc scan_enable_tree {} {
 proc protect_scan_enable {value} {
   lassign [scan_enable_tree] nets cells
   foreach object [concat $nets $cells] {
+    if {[string match port_buffer_* [$object getName]]} {
+      continue
+    }
     $object setDoNotTouch $value
   }
   return [llength $cells]
@@ -188,4 +204,78 @@ proc repair_scan_enable {} {
   repair_design -case_ports -slew_margin 40
   refresh_constraints
   puts "scan_en: [protect_scan_enable 1] buffers and inverters kept"
+}
+
+# Port buffers. Every signal port gets one buffer of its own beside its pin,
+# between the pin and the logic, and the repairs keep it. The clock ports
+# feed their trees' own root buffers.
+set port_buffer_master BUFx4f_ASAP7_75t_L
+proc buffer_ports_at_pins {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer_master]
+  set core [$block getCoreArea]
+  set added 0
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$port getNet]
+    if {$name in {clk tck} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set buffered 1
+    foreach term [$net getITerms] {
+      if {![string match port_buffer_* [[$term getInst] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+
+    # Insert the buffer on the pin's side of the net
+    set stem [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block $master port_buffer_$stem]
+    set inner [odb::dbNet_create $block port_net_$stem]
+    if {[$port getIoType] eq "INPUT"} {
+      foreach term [$net getITerms] {
+        $term disconnect
+        $term connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $port connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+
+    # Place it at the pin, inside the core
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr added
+  }
+  puts "port buffers: $added inserted"
+  return $added
+}
+
+# Ports whose net meets a cell other than a buffer. The hold repair puts
+# its delay buffers on some input nets ahead of the port buffer.
+proc bare_ports {} {
+  set bare {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getName] in {clk tck} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+        lappend bare [$port getName]
+        break
+      }
+    }
+  }
+  return $bare
 }
