@@ -18,10 +18,13 @@ PLACE_DENSITY ?= 0.62
 ROUTE_SETUP_GATE ?= 1
 export INSERT_SLOTS PLACE_DENSITY ROUTE_SETUP_GATE
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/equivalence.mk
 include scripts/metrics.mk
 include scripts/ci.mk
+include flow/views.mk
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
@@ -253,13 +256,13 @@ check-floorplan: $(PLACE_DIR)/place.def
 	  echo "check-floorplan: the bad case passed"; exit 1; fi
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/place.def --report $(PLACE_DIR)/check_floorplan.txt
 
-# Scan chains: the report and a shift through every chain of the placed
+# Scan chains: the report and a shift through every chain of the final
 # netlist, and the bad cases, each of which must fail
 SCAN_CASES := tests/cases
 
-scan-check: $(PLACE_DIR)/place.v $(PLACE_DIR)/scan_chains.tsv $(PLACE_DIR)/scan_nonscan.tsv
+scan-check: $(FINAL_DIR)/final.v $(PLACE_DIR)/scan_chains.tsv $(PLACE_DIR)/scan_nonscan.tsv
 	python3 scripts/scan_report.py --chains $(PLACE_DIR)/scan_chains.tsv --nonscan $(PLACE_DIR)/scan_nonscan.tsv --report $(PLACE_DIR)/scan_report.txt
-	python3 scripts/scan_shift_sim.py --netlist $(PLACE_DIR)/place.v --chains $(PLACE_DIR)/scan_chains.tsv --build $(BUILD)/scan_shift
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_DIR)/final.v --chains $(PLACE_DIR)/scan_chains.tsv --build $(BUILD)/scan_shift
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_CASES)/scan_two_chains.v --chains $(SCAN_CASES)/scan_two_chains.tsv --build $(BUILD)/scan_shift_good
 	@for netlist in scan_two_chains_broken scan_two_chains_sram_active; do \
 	  echo "scan-check: bad case $$netlist, expected to fail"; \
