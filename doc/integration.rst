@@ -3,10 +3,16 @@ MPATX integration notes
 ==========================
 
 MPATX is the MPA transmit framer of the NIC, a hard block in ASAP7 that runs at 1.5625 GHz. The
-NIC carries two instances, one per 400GbE port. Each one sits between the port's RDMA engine, which
-drives its segment input and retransmit commands, and the port's TCP offload engine, which takes its
-FPDU output. Both instances use the same views. The ports and packet formats are given in the MPATX
-interface, and the design in the MPATX specification.
+NIC carries two instances, one per 400GbE port. Each one sits between the port's RDMA engine,
+which drives its segment input and retransmit commands, and the port's TCP offload engine, which
+takes its FPDU output. The port's TX MAC FIFO macros fill the quarter that the block's L-shaped
+outline leaves free. Both instances use the same views. The ports and packet formats are given in
+the MPATX interface, the design in the MPATX specification, and the test access in the MPATX TAP
+and BIST programming note.
+
+The figures below come from run r07 (flow commit 3af5e2c, RTL 7cf22e2), the last whole sign-off
+run, which did not sign the block off. Each figure names its source, and the release run
+replaces them.
 
 
 Clocks and resets
@@ -21,147 +27,376 @@ Clocks and resets
      - Requirement
    * - ``clk``
      - the port's core clock
-     - 0.64 ns. In scan shift, the 250 MHz tester clock.
+     - 0.64 ns. In scan shift, the 250 MHz tester clock. In capture, 0.64 ns.
    * - ``tck``
      - the chip's TAP clock
-     - up to 50 MHz, asynchronous to ``clk``. In scan shift, the same tester clock as ``clk`` and
-       in phase with it.
+     - up to 50 MHz, asynchronous to ``clk``. In scan shift, the same tester clock as ``clk``
+       and in phase with it. In capture, 20 ns.
    * - ``rst_n``
      - the port's reset
      - asynchronous, active low. Hold it low for at least four ``clk`` cycles with ``clk``
-       running, because the block synchronizes both edges.
+       running, because the block takes both edges through a synchronizer.
    * - ``trst_n``
      - the chip's TAP reset
-     - active low, low at power-up. Release it while ``tms`` is high, timed against ``tck``
-       like ``tms``.
+     - active low and low at power-up. Release it while ``tms`` is high.
 
-After ``rst_n`` rises, the block clears its SRAMs for 256 cycles with ``s_axis_tready`` and
-``rtx_ready`` low, and the connections must then be set up again. A reset stops the output in the
-middle of a packet if one is being sent, so the TCP offload engine must discard a packet that it
-was receiving when the reset came, and the RDMA engine must start again at the first beat of a
-packet. Resetting the three blocks of a port together meets both needs. ``trst_n`` low holds BIST
-off even while ``tck`` is stopped.
+Either reset works without the other. Hold both low at power-up with ``clk`` running.
+``trst_n`` low keeps BIST off while ``tck`` is still idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Effect
+     - ``rst_n`` low alone
+     - ``trst_n`` low alone
+   * - Takes effect
+     - two or three ``clk`` edges after it falls
+     - at once, with no ``tck`` edge
+   * - Core, registers, counters
+     - reset, and everything in flight is lost
+     - not touched
+   * - Handshake outputs
+     - ``s_axis_tready``, ``rtx_ready`` and ``m_axis_tvalid`` low, and a packet being sent stops
+       without ``tlast``
+     - not touched
+   * - SRAMs
+     - cleared by a 256-cycle sweep after the release, so every connection must be set up again
+     - not touched, unless a BIST run is aborted, which the sweep follows
+   * - TAP, IR and BIST_CTRL
+     - not touched
+     - Test-Logic-Reset, IDCODE, start and mask cleared
+   * - BIST run in progress
+     - aborted, and started again when the reset ends if start is still 1
+     - aborted
+   * - Inputs open again
+     - 260 ``clk`` edges after ``rst_n`` rises
+     - 261 ``clk`` cycles after ``trst_n`` falls, if a run was aborted
+
+The 260 edges are the two of the synchronizer and the 258 that the r07 bench and ``gatesim`` runs
+measure from the synchronizer's release. The 261 cycles are from r07's ``gatesim`` run
+``test=bist`` on the final netlist. A reset stops the output in the middle of a packet, so the TCP
+offload engine must discard a packet that it was receiving, and the RDMA engine must start again
+at the first beat of a packet. Resetting the three blocks of a port together meets both needs.
 
 
 Port timing
 -----------
 
 The budgets count from the mean clock arrival at the block's port registers. The chip's logic
-outside the block may take the share below of the clock period, and the block takes the rest.
+outside the block may take the share of the period below, and the block takes the rest. Hold is
+checked with no delay outside. Sign-off assumes a ``BUFx4_ASAP7_75t_R`` driving every input and
+4 fF on every output, and the same figures are set in the block's constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 16 20 20
+   :widths: 34 8 8 10 14 12 14
 
    * - Ports
-     - Outside share
-     - Outside at 0.64 ns
-     - Outside in shift
-   * - ``s_axis_*`` inputs
+     - Dir.
+     - Clock
+     - Outside
+     - Outside at 0.64 ns or 20 ns (ps)
+     - Outside in shift (ps)
+     - Assumed
+   * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``
+     - in
+     - ``clk``
      - 40%
-     - 256 ps
-     - 1,600 ps
+     - 256
+     - 1,600
+     - BUFx4 driver
    * - ``s_axis_tready``
+     - out
+     - ``clk``
      - 40%
-     - 256 ps
-     - 1,600 ps
+     - 256
+     - 1,600
+     - 4 fF
    * - ``rtx_valid``, ``rtx_conn``, ``rtx_slot``, ``rtx_tag``
+     - in
+     - ``clk``
      - 50%
-     - 320 ps
-     - 2,000 ps
+     - 320
+     - 2,000
+     - BUFx4 driver
    * - ``rtx_ready``
+     - out
+     - ``clk``
      - 50%
-     - 320 ps
-     - 2,000 ps
-   * - ``m_axis_*`` outputs
+     - 320
+     - 2,000
+     - 4 fF
+   * - ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``
+     - out
+     - ``clk``
      - 45%
-     - 288 ps
-     - 1,800 ps
+     - 288
+     - 1,800
+     - 4 fF
    * - ``m_axis_tready``
+     - in
+     - ``clk``
      - 45%
-     - 288 ps
-     - 1,800 ps
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 288
+     - 1,800
+     - BUFx4 driver
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - in
+     - ``clk``
      - 50%
-     - 320 ps
-     - 2,000 ps
-   * - ``tms``, ``tdi``, ``trst_n``, ``tdo`` (against ``tck``)
+     - 320
+     - 2,000
+     - BUFx4 driver
+   * - ``scan_out``
+     - out
+     - ``clk``
      - 50%
-     - 10,000 ps at 20 ns
-     - 2,000 ps
+     - 320
+     - 2,000
+     - 4 fF
+   * - ``tms``, ``tdi``, ``trst_n``
+     - in
+     - ``tck``
+     - 50%
+     - 10,000
+     - 2,000
+     - BUFx4 driver
+   * - ``tdo``
+     - out
+     - ``tck`` fall
+     - 50%
+     - 10,000
+     - 2,000
+     - 4 fF
 
+``rst_n`` has no budget. Its path to the synchronizer is bounded at one ``clk`` period. ``tdo``
+is launched on the falling edge of ``tck`` and its budget counts from that edge.
 ``m_axis_tready`` drives the load enables of the block's output registers directly, so the
-offload engine should drive it from a flop. ``tdo`` changes on the falling edge of ``tck``.
+offload engine should drive it from a flop.
+
+Because the budgets count from the mean arrival at the port registers, the chip must clock its
+flops on these paths at that arrival. In r07 sign-off the mean arrival from the ``clk`` pin was
+369.9 ps at the slow corner, 275.0 ps at the typical corner and 222.5 ps at the fast corner, and
+from the ``tck`` pin 374.5 ps, 282.9 ps and 231.8 ps. The port registers of ``clk`` lay within
+30.6 ps of their mean at the slow corner (sign-off ``clocks``, 32 ps allowed). The flow's own
+measure of the same skew reads 33.0 ps, which is listed as open in ``signoff/pending``.
+
+Sign-off also wants a buffer between each switching port and the logic behind it. In r07,
+30 ports meet logic directly (``m_axis_tready``, ``m_axis_tvalid``, some ``s_axis_tdata`` bits and
+the ``scan_out`` gates), and the item is open in ``signoff/pending``.
 
 
 Outline
 -------
 
-The block is an L, a box ``4u`` wide and ``3u`` high without its northeast quarter. The TX MAC's
-FIFO macros of the same port take that quarter and abut the block along its two inner edges, which
-carry no pins. The DEF, the GDS and the LEF have the L outline, and the block puts no cell, row,
-wire or strap inside the quarter.
-
-``u`` is set by the placed area at 57% utilization. The figures below rest on the estimate of
-``u = 69.6 um``, and the LEF of the first placement replaces them.
+The block is an L, a box ``4u`` wide and ``3u`` high without its northeast quarter, with
+``u`` = 72.36 um. The DEF, the GDS and the LEF have this outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 44 56
 
    * - Item
-     - At the estimate
+     - Value
    * - Vertices from the southwest corner
-     - (0, 0), (278.4, 0), (278.4, 104.4), (139.2, 104.4), (139.2, 208.8), (0, 208.8) um
+     - (0, 0), (289.44, 0), (289.44, 108.54), (144.72, 108.54), (144.72, 217.08),
+       (0, 217.08) um
    * - Area of the L
-     - 43,590 um2
-   * - Northeast quarter for the FIFO macros
-     - 139.2 um by 104.4 um, from (139.2, 104.4) to (278.4, 208.8) um
+     - 47,124 um2, inside a box of 289.44 um by 217.08 um
+   * - Northeast quarter, kept free
+     - 144.72 um by 108.54 um, from (144.72, 108.54) to (289.44, 217.08) um
+
+The TX MAC's FIFO macros of the same port take the quarter and abut the block along its two inner
+edges, which carry no pins. The final DEF of r07 has no row, cell, wire or power shape in the
+quarter, so the chip may use every layer there. Over the L itself the block routes signals on M1
+to M7 and its power mesh on M8 and M9, so the chip routes nothing across it.
+
+
+Pins
+----
+
+The pin positions are those of the final DEF of r07, in um from the southwest corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 44 20
+   :widths: 28 34 16 10 12
 
    * - Ports
      - Edge
+     - Span (um)
+     - Layer
      - Pins
    * - ``s_axis_*``
-     - west, southern part
+     - west
+     - y 0.54 to 22.67
+     - M4, M6
      - 337
    * - ``clk``, ``rst_n``
      - west, at the inner corner's height
+     - y 107.54, 109.52
+     - M6
      - 2
    * - ``rtx_*``
-     - west, northern part
+     - west
+     - y 194.84 to 216.21
+     - M4, M6
      - 30
    * - ``m_axis_*``
      - east edge of the southern arm
+     - y 2.17 to 106.38
+     - M4
      - 321
    * - ``scan_*``, TAP
      - north edge of the western arm
+     - x 3.28 to 141.42
+     - M5
      - 55
+   * - ``VDD``, ``VSS``
+     - M9 and M8 straps under the bump pads
+     -
+     - M9, M8
+     - 2
+
+The pins of a bus alternate between M4 and M6 where two layers are listed. Along the north edge
+the order from the west is ``scan_en``, ``scan_in[0]`` to ``[23]``, ``scan_mode``,
+``scan_out[0]`` to ``[23]``, ``tck``, ``tdi``, ``tdo``, ``tms`` and ``trst_n``.
 
 Place the RDMA engine to the west of the block and the TCP offload engine to the east of its
 southern arm.
 
 
-Bumps and power
----------------
+Power
+-----
 
-The block takes power from bumps above it. Each rail has a separate lattice at a 50 um pitch, and the
-VSS lattice is offset from the VDD lattice by 25 um in x and in y. Pads are taken as 16 um across.
-The block's M9 straps run under the pads, and M8 and M9 carry only power. The chip must place the
-block so that its lattices fall on the chip's bump lattices. Bumps above the northeast quarter
-belong to the FIFO macros.
+The block takes its power from bumps above it. Each rail has a lattice of its own at a 50 um
+pitch. VDD pads are centred at (12.5 + 50i, 12.5 + 50j) um from the southwest corner, and VSS
+pads half a pitch further in x and y, at (37.5 + 50i, 37.5 + 50j) um. Pads are taken as 16 um
+across. A bump belongs to the block when its centre lies inside the outline, which gives 21 VDD
+and 18 VSS bumps, and the bumps above the northeast quarter belong to the FIFO macros. Some pads
+reach past the outline: the VSS column at x = 287.5 um by 6.06 um to the east, the VDD row at
+y = 212.5 um by 3.42 um to the north, and the two VSS pads at x = 137.5 um north of the inner
+corner by 0.78 um over the free quarter. Each bump feeds five 1.6 um M9 straps and five M8
+straps of its rail under its pad, and M8 and M9 carry nothing else.
 
-The block holds its static drop to 3% per rail from the bumps at 1.25 times the power of full-rate
-minimum-FPDU traffic, and to 3% in scan shift at 25% toggle. The drop in the package and the bumps
-is the chip's share of the supply budget and adds to the block's. The block's power and drop
-figures are filled in from sign-off ``ir`` and the shift-mode IR script.
+The drop figures assume exactly these feed points (``signoff/mpatx.bumps.toml``, generated from
+the final DEF by ``scripts/bump_sources.py``, and the lattice of ``flow/pdn.tcl``). The chip must
+place the block so that its bumps fall on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Workload power (``test=workload``, typical corner, 0.7 V)
+     - 124.9 mW, estimate
+     - r07 sign-off ``power``
+   * - of which the twenty SRAMs
+     - 67.0 mW, estimate
+     - r07 sign-off ``power``
+   * - Current per rail at the workload
+     - 178 mA, estimate
+     - 124.9 mW / 0.7 V
+   * - Current per rail at 1.25 times the workload
+     - 223 mA, estimate
+     - 178 mA x 1.25
+   * - Mean current per bump at the workload
+     - VDD 8.5 mA, VSS 9.9 mA, estimate
+     - 21 and 18 bumps
+
+The power figures are estimates because the SRAM has only typical views. Sign-off adds 2.5 mW to
+each of the twenty macros on top of what its Liberty view charges, so the SRAM share is an upper
+bound. The activity comes from a run without cell delays, which leaves glitch power out.
+
+The specification limits the static drop to 3% per rail at 1.25 times the workload power, which
+is 2.4% at the workload, counted from the bumps. The block and the NIC top share that figure. The
+block's share is what sign-off ``ir`` measures with ideal supplies at the feed points, and the top
+may use what is left for the package and the bumps, rail by rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 40 24
+
+   * - Case
+     - Limit
+     - Block (r07)
+     - Left for the top
+   * - VDD, workload
+     - 2.4%
+     - 2.60% (18.2 mV at ``clkbuf_leaf_165_clk``), estimate
+     - none
+   * - VSS, workload
+     - 2.4%
+     - 3.30% (23.1 mV at ``clkbuf_0__025210_``), estimate
+     - none
+   * - VDD, scan shift at 25% toggle
+     - 3%
+     - 0.47%, project's own estimate (``make shift-ir``)
+     - 2.53%
+   * - VSS, scan shift at 25% toggle
+     - 3%
+     - 0.44%, project's own estimate (``make shift-ir``)
+     - 2.56%
+
+In r07 the block alone is over the workload limit on both rails, so nothing is left for the top
+until the block's drop is closed. The item is open in ``signoff/pending``.
 
 
-Test
-----
+Placing the two instances
+-------------------------
+
+Each instance is placed with its own port's RDMA engine, TCP offload engine and TX MAC FIFO
+macros. Both use the same GDS and LEF. Only orientation ``N`` keeps the pin edges and the free
+quarter as listed above. The block may also be mirrored, which moves the pin edges and the free
+quarter with it, as the table shows. It must not be rotated by 90 or 270 degrees, because the
+gates and the preferred directions of the layers would then cross those of the chip.
+
+Mirroring keeps each rail's lattice at a 50 um pitch with VSS half a pitch from VDD, so every
+orientation in the table can meet the chip's bump lattice. The pad centres move, though, and the
+chip must place the block at the phase that puts the pads below on its bumps. At any other
+phase the block's drop figures do not hold. The offsets are those of the pad nearest the
+lower-left corner of the placed box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 16 16
+
+   * - Orientation
+     - Pin edges
+     - Free quarter
+     - VDD pad (um)
+     - VSS pad (um)
+   * - ``N``
+     - ``s_axis``, ``rtx``, ``clk`` west, ``m_axis`` east, scan and TAP north
+     - northeast
+     - (12.50, 12.50)
+     - (37.50, 37.50)
+   * - ``FN`` (mirrored about the y axis)
+     - ``s_axis``, ``rtx``, ``clk`` east, ``m_axis`` west, scan and TAP north
+     - northwest
+     - (26.94, 12.50)
+     - (1.94, 37.50)
+   * - ``FS`` (mirrored about the x axis)
+     - ``s_axis``, ``rtx``, ``clk`` west, ``m_axis`` east, scan and TAP south
+     - southeast
+     - (12.50, 4.58)
+     - (37.50, 29.58)
+   * - ``S`` (rotated 180 degrees)
+     - ``s_axis``, ``rtx``, ``clk`` east, ``m_axis`` west, scan and TAP south
+     - southwest
+     - (26.94, 4.58)
+     - (1.94, 29.58)
+
+Two instances that face each other across a vertical axis are placed ``N`` and ``FN``. The
+origin of the ``N`` instance then lies 12.5 um west of a VDD bump column, and that of the ``FN``
+instance 26.94 um west of one, so check the phase of each instance against the chip's lattice on
+its own.
+
+
+Test access
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -188,46 +423,87 @@ Test
      - 0
      - capture at 0.64 ns
 
-The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, balanced within 2% and at most
-1,000 flops long, with the lockup latches that it needs inside. The chain lengths are filled in
-from the scan stitch. ``scan_mode = 1`` holds the TAP in reset, so BIST cannot run during scan.
+The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of 994 to 995 flops in r07.
+``scan_mode = 1`` holds the TAP in reset, so BIST cannot run during scan.
 
 Each instance has its own TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``), which the chip's
-TAP must reach, for example in a chain. Both instances return the same IDCODE, 0x04D5_0001. The
-MPATX TAP and BIST programming note gives the instructions and the BIST sequence.
+TAP must reach, for example in a chain. Both instances return the same IDCODE, 0x04D5_0001, so
+the chip tells them apart by their place in the chain. ``tdo`` is driven low outside the shift
+states and has no output enable. The MPATX TAP and BIST programming note gives the instructions,
+the BIST sequence, the chains and the simulations that show them working.
 
 
-Hand-off views
---------------
+Views
+-----
 
-``make handoff`` builds all views from the final routed database and writes them to
-``build/handoff/``.
+``make views`` builds the hand-off views from the final routed database into
+``build/mpatx/views``. The views are built, not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 50
+   :widths: 16 30 54
 
    * - View
      - File
      - Content
-   * - GDS
+   * - Layout
      - ``mpatx.gds``
-     - merged layout with the SRAM macros, L outline
-   * - LEF
+     - the final stage's merged GDS with filler cells. The twenty ``fakeram_256x64`` cells are
+       empty, because the PDK has no layout for the SRAM, so the chip's merge must supply it.
+   * - Abstract
      - ``mpatx.lef``
-     - abstract with the L outline, pins and obstructions
-   * - Liberty
-     - ``mpatx_slow.lib``, ``mpatx_fast.lib``
-     - timing models of the function mode, one corner each
+     - signal pins on their edges and layers, ``VDD`` and ``VSS`` pins on M9 at the bump feed
+       points, and obstructions on M1 to M9 that cover the L but not the free quarter. The
+       kit's technology LEF has no OVERLAP layer, so ``SIZE`` gives the 289.44 um by 217.08 um
+       box and the obstructions alone draw the L. Your placer must not take the free quarter as
+       part of the block.
+   * - Timing models
+     - ``mpatx_<mode>_<corner>.lib``
+     - one per mode (func, mbist, shift, capture) and corner (slow, typical, fast), 12 in all,
+       from the routed and extracted database. Paths through an SRAM rest on its typical-only
+       view and are estimates.
    * - Netlist
      - ``mpatx.v``
-     - final netlist with scan stitched
-   * - SPEF
-     - ``mpatx.spef``
-     - parasitics of the final layout
-   * - SDC
-     - ``mpatx_func.sdc``, ``mpatx_mbist.sdc``, ``mpatx_shift.sdc``, ``mpatx_capture.sdc``
-     - constraints of each mode
+     - final netlist with the scan chains stitched, without supply pins, for timing and
+       simulation
+   * - Netlist with supplies
+     - ``mpatx_pg.v``
+     - the same netlist with ``VDD`` and ``VSS`` pins, for power and connectivity checks
+   * - Parasitics
+     - ``mpatx_<corner>.spef``
+     - extracted wires of the final layout. The kit has one set of extraction rules, so the
+       three files are the same.
+   * - Constraints
+     - ``mpatx_<mode>.sdc``
+     - the block's clocks, port budgets and the case analysis of the mode, with every number
+       resolved, so that the file stands without the sign-off command's procedures
 
-The SRAM views are typical only, so timing in the Liberty views that passes through an SRAM is an
-estimate.
+
+Sign-off coverage
+-----------------
+
+The whole sign-off run of r07 passed 26 checks: lock, size, structure, design, bench, coverage,
+crossings, lvs, grid, placement, macros, equiv, parasitics, slack, corners, gatesim, power, rtl,
+drc, mutants, exceptions, constrained, clocks, sdc, routing and goals. ``ir`` failed and
+``electrical`` is open, both listed in ``signoff/pending``. Frozen, antenna, rebuilt, levels,
+faults and record did not apply.
+
+What a pass does not cover:
+
+- The SRAM has typical views only. Timing through it is derated by 10% at every corner, and the
+  power, the drop and the timing that rest on it are estimates.
+- ``drc`` judged 128 of the die's 638 windows in r07, a sample that another seed draws anew.
+  102,104 markers in 14 rules that stock ASAP7 blocks also break were not judged, and the SRAMs
+  were taken as their LEF pins.
+- ASAP7 has no LVS deck. ``lvs`` traced the GDS's metal and vias to the cells' pins and found no
+  open or short, but extracted no device, and the SRAMs were taken as their LEF pins.
+- The PDK has no antenna rules, so antenna was not checked.
+- ``gatesim``, ``equiv`` and ``rtl`` hold ``scan_en`` and ``scan_mode`` at 0 and leave
+  ``scan_out`` out. The chains were simulated on the placed netlist only (``make scan-check``).
+  ``rtl`` compared 177 of 73,681 points by 20,000 random cycles rather than by proof. The
+  project's equivalence proof (``make equivalence``) found the final netlist equivalent to the
+  RTL in r07, with ``scan_en`` at 0.
+- ``crossings`` did not search the shift mode, and took the BIST control as static in capture on
+  the reason given, without checking it.
+- ``gatesim`` ran without cell delays.
+- The drop in scan shift is the project's own estimate, not a sign-off figure.

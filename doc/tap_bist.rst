@@ -2,29 +2,34 @@
 MPATX TAP and BIST programming note
 ========================================
 
-Each MPATX instance has an IEEE 1149.1 TAP that runs a memory BIST on the block's twenty
-256 x 64 SRAM macros. The BIST applies March C- at speed on all twenty macros in parallel, on up to
-four backgrounds, and reports pass or fail, a fail flag per macro and the first failing address of
-each macro. The TAP has no boundary-scan register. ``tck`` runs at up to 50 MHz and is asynchronous
-to the core clock ``clk``.
+Each MPATX instance has 24 scan chains and an IEEE 1149.1 TAP that runs a memory BIST on the
+block's twenty 256 x 64 SRAM macros. The BIST applies March C- at speed to all twenty macros in
+parallel, on up to four data backgrounds, and reports pass or fail, a fail flag per macro and the
+first failing address of each macro. The TAP has no boundary-scan register. ``tck`` runs at up
+to 50 MHz and is asynchronous to the core clock ``clk``.
 
-During a run, ``clk`` must run at its functional rate (0.64 ns), ``rst_n`` must be high, and
-``scan_mode`` and ``scan_en`` must be 0. ``scan_mode = 1`` holds the TAP in reset and keeps the
-BIST sequencer idle. While a run is
-on, the block accepts no segments and no retransmit commands, and after it all connections of
-the block must be set up again.
+During a BIST run ``clk`` must run at its functional period (0.64 ns), ``rst_n`` must be high,
+and ``scan_mode`` and ``scan_en`` must be 0. ``scan_mode = 1`` holds the TAP in reset and keeps
+the BIST sequencer idle. While a run is on, the block accepts no segments and no retransmit
+commands, and after it every connection must be set up again. Run scan before BIST, because the
+BIST controller is logic that the scan test screens first (Memory test fundamentals, section 5).
+
+Figures below name their source. Cycle counts are derived from the RTL at the freeze (commit
+7cf22e2) and checked against sign-off's gate-level runs of run r07. Chain and layout figures come
+from the r07 build (flow commit 3af5e2c). A release run replaces them.
 
 
 Instructions
 ------------
 
 The instruction register has 4 bits and captures ``0001``. ``tdi`` and ``tms`` are sampled on the
-rising edge of ``tck``, and ``tdo`` changes on the falling edge. Registers shift out bit 0 first,
-and ``tdi`` enters at the highest bit.
+rising edge of ``tck``, and ``tdo`` changes on the falling edge. Every register shifts bit 0
+out first, and ``tdi`` enters at its highest bit, so you shift each value least significant bit
+first. ``tdo`` is driven low outside Shift-IR and Shift-DR, and it has no output enable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 14 50
+   :widths: 14 20 12 54
 
    * - IR
      - Instruction
@@ -37,19 +42,15 @@ and ``tdi`` enters at the highest bit.
    * - ``0010``
      - BIST_CTRL
      - 5
-     - start bit and background mask
+     - start bit and background mask, read back at Capture-DR
    * - ``0011``
      - BIST_STATUS
      - 182
      - done, pass, fail map and first failing addresses
-   * - ``1111``
+   * - ``1111`` and every other code
      - BYPASS
      - 1
-     - bypass
-   * - any other
-     - BYPASS
-     - 1
-     - bypass
+     - captures 0
 
 
 Data registers
@@ -58,7 +59,7 @@ Data registers
 IDCODE
 ~~~~~~
 
-IDCODE reads 0x04D5_0001.
+IDCODE reads 0x04D5_0001. Both instances of the NIC return the same value.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +76,7 @@ IDCODE reads 0x04D5_0001.
      - part number
    * - 11:1
      - 0x000
-     - manufacturer, given by the chip's TAP
+     - manufacturer, set by the chip's TAP
    * - 0
      - 1
      - fixed by 1149.1
@@ -83,8 +84,8 @@ IDCODE reads 0x04D5_0001.
 BIST_CTRL
 ~~~~~~~~~
 
-BIST_CTRL is written at Update-DR, and Capture-DR reads back its current value. ``trst_n`` and the
-Test-Logic-Reset state clear it to 0.
+BIST_CTRL is written at Update-DR, and Capture-DR loads its current value, so a write shifts
+out the value it replaces. ``trst_n``, ``scan_mode = 1`` and the Test-Logic-Reset state clear it.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +110,10 @@ Test-Logic-Reset state clear it to 0.
      - mask[3]
      - background 3, inverse checkerboard
 
-A mask of 0 is taken as all four backgrounds, so 0x01 and 0x1F both run the full test.
+A mask of 0 is taken as all four backgrounds, so 0x01 and 0x1F both run the full test. The
+enabled backgrounds run in the order 0 to 3. The mask goes to the ``clk`` domain without a
+synchronizer, because the sequencer reads it only when a run starts. Change it only together with
+a rising start bit or while start is 0, never by a second write during a run.
 
 .. list-table:: Backgrounds (the data written as 0 in March C-)
    :header-rows: 1
@@ -136,15 +140,18 @@ A mask of 0 is taken as all four backgrounds, so 0x01 and 0x1F both run the full
      - 0xAAAA_AAAA_AAAA_AAAA
      - 0x5555_5555_5555_5555
 
+The algorithm is March C- on each background, ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+down(r1,w0); up(r0)``, with the backgrounds as in March C- and checkerboard patterns, section 6.
+Only reads are compared.
+
 BIST_STATUS
 ~~~~~~~~~~~
 
 BIST_STATUS is captured from results held in the ``clk`` domain. ``done`` crosses to ``tck``
-through a synchronizer, and the other fields are stable from the end of a run, so they are valid
-in any capture that reads ``done = 1``. A capture while the synchronized ``done`` is 0 reads all
-182 bits as 0. ``done``, ``pass``, the fail flags and the failing addresses have no reset, so they
-are unknown until the first run (they read X in a four-state simulation). Read BIST_STATUS only
-after a run.
+through a two-flop synchronizer, and the other fields are stable from the end of a run until the
+next run starts, so they are valid in every capture that reads ``done = 1``. A capture while the
+synchronized ``done`` is 0 reads all 182 bits as 0. The results have no reset and are unknown
+until the first run, so read BIST_STATUS only after a run.
 
 .. list-table::
    :header-rows: 1
@@ -164,84 +171,288 @@ after a run.
      - bit ``2 + i`` set when macro ``i`` miscompared at least once
    * - 181:22
      - first failing address
-     - bits ``22 + 8i + 7 : 22 + 8i`` hold the word address of macro ``i``'s first miscompare
-       in time, 0 for a macro that did not fail
+     - bits ``22 + 8i + 7 : 22 + 8i`` hold the word address of macro ``i``'s first miscompare in
+       time, over all enabled backgrounds, and 0 for a macro that did not fail
 
-.. list-table:: Macro index
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - ``i``
-     - Macro
-     - Word address ``a`` holds
-   * - 0 to 3
-     - context bank ``i``
-     - the context of connection ``4a + i``
-   * - 4 to 19
-     - snapshot bank ``i - 4``
-     - record slot ``(i - 4) / 4`` of connection ``4a + ((i - 4) mod 4)``
+Each collar keeps only its first failing address, so the BIST gives a go/no-go result with one
+address per macro and no bitmap (Memory test fundamentals, section 5).
 
 
-Running the BIST
-----------------
+TAP sequences
+-------------
 
-1. Reset the TAP with ``trst_n`` low, released while ``tms`` is high, or with five ``tck``
-   cycles at ``tms = 1``, and go to Run-Test/Idle.
-2. Optionally scan IDCODE and check 0x04D5_0001.
-3. Load IR ``0010`` (BIST_CTRL) and scan in 0x1F, or another mask with bit 0 set. The run starts
-   a few ``clk`` cycles after Update-DR.
-4. Wait in Run-Test/Idle for the run time below.
-5. Load IR ``0011`` (BIST_STATUS) and scan out 182 bits. If ``done`` is 0, scan again. Each
-   Capture-DR takes a fresh copy.
-6. Read ``pass``. If it is 0, the fail map names the failing macros and the address field gives
-   each one's first failing address.
-7. Load IR ``0010`` and scan in 0x00 to clear start. This is needed before the next run.
-
-A run starts when the synchronized start is 1 and no run under that start has finished, so a
-second run needs start cleared and set again. ``bist_sel`` and ``bist_active`` rise, together with
-the one-cycle ``bist_clear`` that clears the collars' fail flags and addresses, one cycle before the
-first request. Each request is a write or a read, and only reads are compared. A read issued in
-cycle ``t`` reaches the macro in ``t + 1``, is compared in ``t + 3``, and sets the fail flag seen
-in ``t + 4``. After the last request the sequencer drains for 6 cycles, so the last compare is
-collected, and then ``bist_sel`` and ``bist_active`` fall and ``done`` rises. Functional traffic can resume when the sweep after
-the run ends, whether or not start has been cleared yet.
-
-Cycle counts
-~~~~~~~~~~~~
-
-March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, 10 operations per
-address at one operation per ``clk`` cycle. From the cycle in which the start bit rises, ``done``
-takes 2 cycles of start synchronizer, 1 to ``bist_active``, 1 to the first request, 10,239 to the
-last request and 6 of drain, and the synchronizer can add one cycle.
+Every sequence below starts and ends in Run-Test/Idle. Bits are listed one per ``tck`` cycle,
+first on the left. ``x`` is a bit that you may drive either way (drive 0). ``tdo`` is sampled
+on the rising edge of the same cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 26 8 30 36
 
-   * - Item
-     - ``clk`` cycles
-     - Time
-   * - One background, 256 words
+   * - Operation
+     - ``tck``
+     - ``tms``
+     - ``tdi`` and ``tdo``
+   * - Reset from any state
+     - 6
+     - ``111110``
+     - ``tdi`` ``xxxxxx``
+   * - Load IR with ``c3 c2 c1 c0``
+     - 10
+     - ``1100000110``
+     - ``tdi`` ``xxxx c0 c1 c2 c3 xx``, ``tdo`` ``xxxx1000xx`` (the capture ``0001``)
+   * - Scan a DR of ``n`` bits (``d0`` first)
+     - ``n + 5``
+     - ``100``, then ``n - 1`` zeros, then ``110``
+     - ``tdi`` ``xxx d0 ... d(n-1) xx``, ``tdo`` bits 0 to ``n - 1`` of the captured register
+       in cycles 4 to ``n + 3``
+
+The IR loads take these ``tdi`` bits in cycles 5 to 8: IDCODE ``1000``, BIST_CTRL ``0100``,
+BIST_STATUS ``1100`` and BYPASS ``1111``. BIST_CTRL changes on the rising edge that leaves
+Update-DR, which is the last cycle of its DR scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 30 30
+
+   * - Operation
+     - ``tck``
+     - ``tms``
+     - ``tdi`` or ``tdo``
+   * - Write BIST_CTRL 0x1F (all backgrounds, start)
+     - 10
+     - ``1000000110``
+     - ``tdi`` ``xxx11111xx``
+   * - Write BIST_CTRL 0x19 (both checkerboards, start)
+     - 10
+     - ``1000000110``
+     - ``tdi`` ``xxx10011xx``
+   * - Write BIST_CTRL 0x00 (clear start)
+     - 10
+     - ``1000000110``
+     - ``tdi`` ``xxx00000xx``
+   * - Poll BIST_STATUS (done and pass)
+     - 7
+     - ``1000110``
+     - ``tdo`` ``xxx`` done pass ``xx``
+   * - Read all of BIST_STATUS
+     - 187
+     - ``100``, 181 zeros, ``110``
+     - ``tdo`` bits 0 to 181 in cycles 4 to 185
+   * - Read BIST_STATUS up to macro ``i``'s address
+     - ``35 + 8i``
+     - ``100``, ``29 + 8i`` zeros, ``110``
+     - ``tdo`` bits 0 to ``29 + 8i``
+
+Running the BIST
+~~~~~~~~~~~~~~~~
+
+1. Hold ``trst_n`` low at power-up and release it with ``tms`` high, or send the reset sequence,
+   and go to Run-Test/Idle. Optionally scan IDCODE and check 0x04D5_0001.
+2. Load IR BIST_CTRL and write the mask with start set (0x1F for all four backgrounds).
+3. Stay in Run-Test/Idle for at least the ``tck`` cycles of the run time table.
+4. Load IR BIST_STATUS and poll until ``done`` reads 1. Each Capture-DR takes a fresh copy, so
+   the IR stays loaded between polls.
+5. If ``pass`` is 0, read BIST_STATUS far enough to cover the failing macros and decode them
+   with the macro table below.
+6. Load IR BIST_CTRL and write 0x00. A new run needs start cleared and set again.
+
+A run starts when the synchronized start is 1 and no run under that start has finished. The
+results of the previous run stay readable until the next run starts, and the start clears them.
+
+
+Run time
+--------
+
+The sequencer issues one request per ``clk`` cycle, 10 per address in March C-, so one background
+takes 2,560 requests. Counting ``clk`` edges from the first one after the ``tck`` edge that leaves
+Update-DR, ``done`` rises at edge ``2,560n + 11`` for ``n`` backgrounds:
+
+- 2 in the start synchronizer,
+- 1 to start the run (``bist_active`` and ``bist_sel`` rise),
+- 1 to the first request,
+- ``2,560n - 1`` to the last request,
+- 8 for the last read to reach the verdict: row copy, collar register, macro, read register, byte
+  compare, fail flag, collected flags and ``done``.
+
+The start synchronizer can add one edge. ``bist_active`` falls on the same edge as ``done``
+rises, the 256-cycle sweep that clears the SRAMs follows, and ``s_axis_tready`` rises 258 edges
+after ``done``.
+
+The ``done`` synchronizer needs two ``tck`` edges before a Capture-DR sees it. With ``t_clk``
+and ``t_tck`` the periods, Capture-DR of the status read must come at least
+``(2,560n + 12) t_clk + 4 t_tck`` after the Update-DR edge. An IR load and the step into
+Capture-DR take 13 ``tck`` cycles of that, which gives the wait in Run-Test/Idle below at
+0.64 ns and 20 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 14 20 20
+
+   * - Backgrounds
+     - Requests
+     - ``clk`` edges to ``done``
+     - Time at 0.64 ns
+     - ``tck`` cycles in Run-Test/Idle at 20 ns
+     - Update-DR to ``s_axis_tready``, r07 gate level
+   * - 1
      - 2,560
-     - 1.64 us
-   * - Four backgrounds
+     - 2,571
+     - 1.645 us
+     - 74
+     - 2,829
+   * - 2
+     - 5,120
+     - 5,131
+     - 3.284 us
+     - 156
+     - 5,389
+   * - 3
+     - 7,680
+     - 7,691
+     - 4.922 us
+     - 238
+     - 7,949
+   * - 4
      - 10,240
-     - 6.55 us
-   * - Start bit rising to ``done``, four backgrounds
-     - 10,249
-     - 6.56 us
-   * - Sweep after the run
-     - 256
-     - 164 ns
+     - 10,251
+     - 6.561 us
+     - 320
+     - 10,509
 
-At 20 ns ``tck``, four backgrounds take about 328 ``tck`` cycles, and 82 per background. With the
-synchronizer of ``done``, wait at least 335 ``tck`` cycles before the first status read. From
-Run-Test/Idle back to it, an IR load takes 10 ``tck`` cycles and a DR scan of ``n`` bits takes
-``n + 5``, so one BIST_STATUS read takes 187 (3.74 us at 50 MHz).
+The last column comes from sign-off's ``gatesim`` check of r07, run ``test=bist_macros`` on the
+final netlist from four initial states. It times every mask from the ``tck`` edge that leaves
+Update-DR to ``s_axis_tready`` rising, which is ``done`` plus 258. Every mask with the same number
+of backgrounds gave the same count, and each count equals ``2,560n + 11 + 258``. The synthesized
+netlist and the RTL bench of the same run gave the same counts.
 
 
-Resets
-------
+Decoding a result
+-----------------
+
+The macro index ``i`` of the fail map names the instance and the data that its word address
+``a`` holds. Positions are from the final DEF of r07 and give the lower-left corner of the placed
+macro (16.72 um by 42.0 um) from the block's origin. ``FN`` is mirrored about the y axis, so its
+pins face east. ``N`` faces west. The DEF writes the brackets of the paths escaped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 20 8 20
+
+   * - ``i``
+     - Instance
+     - Origin (um)
+     - Orient.
+     - Word ``a`` holds
+   * - 0
+     - ``u_context_banks.g_bank[0].u_ram.u_macro``
+     - (45.440, 66.336)
+     - FN
+     - context of ``4a``
+   * - 1
+     - ``u_context_banks.g_bank[1].u_ram.u_macro``
+     - (74.160, 66.336)
+     - N
+     - context of ``4a + 1``
+   * - 2
+     - ``u_context_banks.g_bank[2].u_ram.u_macro``
+     - (90.880, 66.336)
+     - FN
+     - context of ``4a + 2``
+   * - 3
+     - ``u_context_banks.g_bank[3].u_ram.u_macro``
+     - (119.600, 66.336)
+     - N
+     - context of ``4a + 3``
+   * - 4
+     - ``u_snapshot_store.g_bank[0].u_sram.u_macro``
+     - (0.000, 23.760)
+     - FN
+     - slot 0 of ``4a``
+   * - 5
+     - ``u_snapshot_store.g_bank[1].u_sram.u_macro``
+     - (28.720, 23.760)
+     - N
+     - slot 0 of ``4a + 1``
+   * - 6
+     - ``u_snapshot_store.g_bank[2].u_sram.u_macro``
+     - (45.440, 23.760)
+     - FN
+     - slot 0 of ``4a + 2``
+   * - 7
+     - ``u_snapshot_store.g_bank[3].u_sram.u_macro``
+     - (74.160, 23.760)
+     - N
+     - slot 0 of ``4a + 3``
+   * - 8
+     - ``u_snapshot_store.g_bank[4].u_sram.u_macro``
+     - (90.880, 23.760)
+     - FN
+     - slot 1 of ``4a``
+   * - 9
+     - ``u_snapshot_store.g_bank[5].u_sram.u_macro``
+     - (119.600, 23.760)
+     - N
+     - slot 1 of ``4a + 1``
+   * - 10
+     - ``u_snapshot_store.g_bank[6].u_sram.u_macro``
+     - (0.000, 66.336)
+     - FN
+     - slot 1 of ``4a + 2``
+   * - 11
+     - ``u_snapshot_store.g_bank[7].u_sram.u_macro``
+     - (28.720, 66.336)
+     - N
+     - slot 1 of ``4a + 3``
+   * - 12
+     - ``u_snapshot_store.g_bank[8].u_sram.u_macro``
+     - (0.000, 108.864)
+     - FN
+     - slot 2 of ``4a``
+   * - 13
+     - ``u_snapshot_store.g_bank[9].u_sram.u_macro``
+     - (28.720, 108.864)
+     - N
+     - slot 2 of ``4a + 1``
+   * - 14
+     - ``u_snapshot_store.g_bank[10].u_sram.u_macro``
+     - (45.440, 108.864)
+     - FN
+     - slot 2 of ``4a + 2``
+   * - 15
+     - ``u_snapshot_store.g_bank[11].u_sram.u_macro``
+     - (74.160, 108.864)
+     - N
+     - slot 2 of ``4a + 3``
+   * - 16
+     - ``u_snapshot_store.g_bank[12].u_sram.u_macro``
+     - (0.000, 151.392)
+     - FN
+     - slot 3 of ``4a``
+   * - 17
+     - ``u_snapshot_store.g_bank[13].u_sram.u_macro``
+     - (28.720, 151.392)
+     - N
+     - slot 3 of ``4a + 1``
+   * - 18
+     - ``u_snapshot_store.g_bank[14].u_sram.u_macro``
+     - (45.440, 151.392)
+     - FN
+     - slot 3 of ``4a + 2``
+   * - 19
+     - ``u_snapshot_store.g_bank[15].u_sram.u_macro``
+     - (74.160, 151.392)
+     - N
+     - slot 3 of ``4a + 3``
+
+For example, the failing run of ``test=bist`` in r07's ``gatesim`` read done 1, pass 0, fail
+map 0x04000 and address 0x5B for macro 14. Bit 14 of the map is status bit 16, and the address is
+status bits 141:134. Macro 14 is ``u_snapshot_store.g_bank[10].u_sram.u_macro`` at
+(45.440, 108.864) um, and its word 0x5B holds record slot 2 of connection 366.
+
+
+Resets and aborts
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -257,16 +468,21 @@ Resets
      - cleared at once, no ``tck`` edge needed
      - aborted, then the sweep
      - kept, ``done`` reads 0 after an abort
-   * - ``scan_mode = 1``
-     - held in reset
-     - held at 0
-     - none can run
-     - kept
    * - ``tms = 1`` for five ``tck`` cycles
      - Test-Logic-Reset, IDCODE
      - cleared in Test-Logic-Reset
      - aborted, then the sweep
      - kept, ``done`` reads 0 after an abort
+   * - start written 0
+     - unchanged
+     - as written
+     - aborted, then the sweep
+     - kept, ``done`` reads 0 after an abort
+   * - ``scan_mode = 1``
+     - held in reset
+     - held at 0
+     - none can run
+     - overwritten by a scan load
    * - ``rst_n`` low
      - not touched
      - kept
@@ -279,17 +495,296 @@ Resets
      -
      - cleared (``done``, ``pass``, fail map and addresses 0)
 
-To stop a run, clear start or reset the TAP. The Test-Logic-Reset state clears start and mask as
-``trst_n`` does. Hold ``trst_n`` low at power-up, so that BIST cannot start while ``tck`` is still
-idle, and release it with ``tms`` high, so that the controller stays in Test-Logic-Reset whichever
-``tck`` edge the release meets.
+An abort reaches the sequencer through the start synchronizer within three ``clk`` cycles. In
+r07's ``gatesim`` run ``test=bist`` on the final netlist, ``s_axis_tready`` rose 261 ``clk``
+cycles after ``trst_n`` fell with ``tck`` stopped. Release ``trst_n`` with ``tms`` high, so that
+the controller stays in Test-Logic-Reset whichever ``tck`` edge the release meets.
 
 The controller state (4 flops), the instruction register (4) and BIST_CTRL (5) reset
-asynchronously and are the block's only flops outside the scan chains, since ASAP7 has no scan
-flop with an asynchronous reset.
+asynchronously on ``trst_n`` or ``scan_mode`` and are the only flops outside the scan chains,
+because ASAP7 has no scan flop with an asynchronous reset.
 
 A run takes the SRAMs from the core. The ready outputs are registered, so ``s_axis_tready`` can
 still be high in the first two cycles of a run and ``rtx_ready`` in the first, and ``rtx_ready``
 is high again in the first cycle of the sweep after the run. What happens to a segment or a
 command accepted in those cycles is given in the MPATX interface, section Where requests meet.
-Start a run with both inputs idle.
+Start a run with both inputs idle. Traffic can resume when the sweep ends, whether or not start
+has been cleared.
+
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 30 32
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``tck``
+   * - shift
+     - 1
+     - 1
+     - 250 MHz tester clock
+     - the same tester clock, in phase with ``clk``
+   * - capture
+     - 1
+     - 0
+     - at speed, 0.64 ns
+     - 20 ns, timed as unrelated to ``clk``
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Drive ``scan_in`` after the rising
+edge and sample ``scan_out`` before the next one. Each ``scan_out`` is ANDed with ``scan_mode``,
+so it is 0 in function. Every clock gate opens on ``scan_en``, so every flop shifts. The SRAM
+wrappers hold each macro's request low and its clock gate closed while ``scan_en`` is 1, and the
+macros are not in the chains.
+
+In capture the two clocks are timed as unrelated, so no capture may rely on a path between a
+``clk`` flop and a ``tck`` flop. The 1,280 read-data flops of the SRAM wrappers (64 per macro,
+in chains 5, 6 and 7) capture the macros' outputs, which scan cannot load. Treat them as unknown
+in pattern generation unless the patterns model the macros.
+
+Chains
+~~~~~~
+
+The chains are stitched after global placement, and no later stage stitches them again. The chain
+list that the stitch writes (``build/mpatx/place/scan_chains.tsv``) gives every element in order
+from ``scan_in``, with its cell, clock edge, clock branch and the polarity of the bit it holds.
+The r07 build has 24 chains of 994 to 995 flops (0.10% apart) and 220 lockup latches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 16 12 12 14 22
+
+   * - Chain
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+     - Flops
+     - Shift cycles
+     - Lockup latches
+     - ``scan_out`` shows
+   * - 0
+     - 5.820
+     - 69.804
+     - 994
+     - 994
+     - 17
+     - the bit as loaded
+   * - 1
+     - 8.412
+     - 72.348
+     - 995
+     - 995
+     - 11
+     - its complement
+   * - 2
+     - 10.956
+     - 74.940
+     - 995
+     - 995
+     - 14
+     - its complement
+   * - 3
+     - 13.500
+     - 77.484
+     - 995
+     - 995
+     - 16
+     - its complement
+   * - 4
+     - 16.092
+     - 80.028
+     - 995
+     - 994
+     - 10
+     - its complement
+   * - 5
+     - 18.636
+     - 82.572
+     - 995
+     - 995
+     - 7
+     - its complement
+   * - 6
+     - 21.180
+     - 85.164
+     - 994
+     - 994
+     - 2
+     - the bit as loaded
+   * - 7
+     - 23.772
+     - 87.708
+     - 995
+     - 995
+     - 6
+     - its complement
+   * - 8
+     - 26.316
+     - 90.252
+     - 995
+     - 995
+     - 19
+     - its complement
+   * - 9
+     - 28.860
+     - 92.844
+     - 995
+     - 995
+     - 15
+     - its complement
+   * - 10
+     - 31.404
+     - 95.388
+     - 995
+     - 995
+     - 6
+     - its complement
+   * - 11
+     - 33.996
+     - 97.932
+     - 995
+     - 995
+     - 18
+     - its complement
+   * - 12
+     - 36.540
+     - 100.524
+     - 994
+     - 994
+     - 10
+     - the bit as loaded
+   * - 13
+     - 39.084
+     - 103.068
+     - 995
+     - 995
+     - 7
+     - its complement
+   * - 14
+     - 41.676
+     - 105.612
+     - 995
+     - 995
+     - 8
+     - its complement
+   * - 15
+     - 44.220
+     - 108.204
+     - 995
+     - 995
+     - 3
+     - its complement
+   * - 16
+     - 46.764
+     - 110.748
+     - 995
+     - 995
+     - 5
+     - its complement
+   * - 17
+     - 49.356
+     - 113.292
+     - 995
+     - 995
+     - 6
+     - its complement
+   * - 18
+     - 51.900
+     - 115.836
+     - 994
+     - 994
+     - 11
+     - the bit as loaded
+   * - 19
+     - 54.444
+     - 118.428
+     - 995
+     - 995
+     - 6
+     - its complement
+   * - 20
+     - 56.988
+     - 120.972
+     - 995
+     - 995
+     - 6
+     - its complement
+   * - 21
+     - 59.580
+     - 123.516
+     - 995
+     - 995
+     - 6
+     - its complement
+   * - 22
+     - 62.124
+     - 126.108
+     - 995
+     - 995
+     - 6
+     - its complement
+   * - 23
+     - 64.668
+     - 128.652
+     - 995
+     - 995
+     - 5
+     - its complement
+
+All scan pins are on M5 on the north edge (y = 217.08 um). A full load takes 995 shift cycles,
+3.98 us at 250 MHz.
+
+Chains 4 and 5 hold the TAP's scan flops (162 and 28 ``tck`` flops, among them the data and
+instruction shift registers and the ``done`` synchronizer). Chain 4 also holds the ``tdo`` flop
+(``u_tap.tdo_q``), the only falling-edge flop in the chains. It sits between two rising-edge
+``tck`` flops and passes its bit on within the same cycle, so it takes no shift cycle of its own
+and chain 4 shifts in 994 cycles. The stages of each of the three synchronizers follow each other
+in one chain.
+
+The lockup latches are ``DLLx1_ASAP7_75t_R``, transparent while their clock is low, each on the
+clock of the flop ahead of it. 216 sit where a chain passes between clock-gate branches of
+``clk``, and 4 where it passes between ``clk`` and ``tck`` (two in chain 4 and two in chain 5).
+Sign-off of r07 timed the shift mode at 4 ns with setup slack +1,580.6 ps at the slow corner and
+hold slack +9.4 ps at the fast corner, the same worst hold as in the other modes.
+
+
+Netlist simulations
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 38 14
+
+   * - Simulation
+     - Netlist
+     - What it shows
+     - r07
+   * - Sign-off ``gatesim``, ``test=bist``, four initial states
+     - final netlist, without cell delays
+     - IDCODE, BYPASS, a failing run with a stuck-at-1 cell (macro 14, address 0x5B), a passing run
+       on all backgrounds, aborts by ``rst_n`` and by ``trst_n`` with ``tck`` stopped
+     - pass
+   * - Sign-off ``gatesim``, ``test=bist_macros``, four initial states
+     - final netlist, without cell delays
+     - a stuck cell in every macro (fail map 0xFFFFF and each macro's address), disturb coupling in
+       every macro, and all 16 masks with a bridged cell that only the checkerboards find, each
+       with its run time
+     - pass
+   * - ``make scan-check``, shift simulation
+     - placed netlist with the chains stitched, without cell delays
+     - a load of all 24 chains, every flop checked in place, one capture and an unload, with no
+       SRAM clock edge or request in shift
+     - 24 of 24 chains pass
+
+Sign-off ran the same two BIST runs on the synthesized netlist and in the RTL bench, and both
+passed in r07.
+
+No simulation shifts the chains of the final netlist, which adds the clock tree and the hold and
+routed repairs to the placed one. Sign-off's ``gatesim``, ``equiv`` and ``rtl`` checks hold
+``scan_en`` and ``scan_mode`` at 0 and leave ``scan_out`` out, and the project's equivalence
+proof holds ``scan_en`` at 0 and leaves ``scan_out`` out as well. The final netlist's chains rest
+on the shift simulation of the placed netlist, on the stitch running only at placement, and on
+sign-off's shift-mode timing.
