@@ -6,7 +6,8 @@ The plan was reviewed against the requirements by working concrete cases through
 gives a case that failed, its severity, the change made to the design or the reason for none, and
 the bench run (``+test=NAME``) or check that covers it. Rows DR-1 to DR-14 come from the review
 of the plan, rows R2-1 to R2-5 from the review of the later changes to resets, BIST and
-retransmission, and rows R3-1 to R3-7 from the RTL, the bench and the protocol models.
+retransmission, rows R3-1 to R3-7 from the RTL, the bench and the protocol models, and rows
+R4-1 to R4-4 from the sign-off of the first full layout (run r07).
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,40 @@ retransmission, and rows R3-1 to R3-7 from the RTL, the bench and the protocol m
      - None in the block. ``rst_n`` must be held low for at least four ``clk`` cycles with
        ``clk`` running, which the MPATX integration notes require.
      - ``+test=reset``, reset X check
+   * - R4-1
+     - ``scan_en`` had ``set_case_analysis`` in all four modes, so its tree to about 23,900 SE
+       pins and clock-gate test enables was never timed, and at-speed capture relies on it
+       settling within the shift cycles before the capture pulses. Timed in shift with the
+       other constraints unchanged, two SE pins on the root of the tree missed hold by 61 ps,
+       and the falling-edge TDO register missed setup by 544 ps from the 50% budget.
+     - medium
+     - In shift, ``scan_en`` is timed from its 50% budget to every SE pin and test enable. The
+       shift-mode hold repairs may add delay inside its tree. The TDO register takes a change of
+       ``scan_en`` at the falling edge one shift period later (a multicycle path with its
+       reason in the constraints), which the scan protocol of the TAP and BIST programming note
+       requires.
+     - sign-off ``slack`` in shift (run r08)
+   * - R4-2
+     - 30 ports met logic with no buffer (``m_axis_tready``, ``m_axis_tvalid``, four
+       ``s_axis_tdata`` bits, the 24 gated ``scan_out``), since the timing repair took out the
+       buffers that placement had put on them.
+     - medium
+     - Every signal port gets a buffer of its own at its pin after placement, which the repairs
+       keep. No RTL change was needed: the tightest of those paths had 29 ps
+       (``m_axis_tready``) to 160 ps of slack in run r07.
+     - sign-off ``electrical`` (run r08)
+   * - R4-3
+     - Every static drop over 2.4% lay at clock buffers in the three SRAM channels: the rows
+       there end 1.08 um short of the macros, and the regular M5 straps that fall in those
+       halos meet no rail, so one M2-to-M5 via stack fed up to 4 um of rail.
+     - high
+     - Each channel has M5 straps of both nets until no rail point lies more than 2 um from
+       its own net.
+     - sign-off ``ir`` (run r08)
+   * - R4-4
+     - Four input-stage registers sat on a late leaf of the tree, 33.0 ps from the mean clock
+       arrival against the flow's 32 ps.
+     - low
+     - After the tree is built, port registers more than 20 ps from the mean move to a nearby
+       leaf of their own tree or gated branch.
+     - ``make flow-gate`` (run r08)

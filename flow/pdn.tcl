@@ -28,8 +28,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset
 # straps of the regular pitch that fall in those halos meet no rail. The
 # r07 sign-off found every drop over 2.4% at clock buffers in the channels,
 # each fed along up to 4 um of rail from a single M2-to-M5 via stack. So
-# each channel gets more straps of both nets, until no point of its rails
-# lies more than 2 um from a strap of its own net.
+# each channel gets more straps of both nets, over its rows, until no point
+# of its rails lies more than 2 um from a strap of its own net.
 set strap_pitch 5.4
 set strap_offsets {VSS 0.3 VDD 3.0}
 set rail_reach 2.0
@@ -67,7 +67,7 @@ foreach span [channel_spans] {
   lassign $span low high
   set taken [concat [grid_straps VDD $low $high] [grid_straps VSS $low $high]]
   foreach net {VSS VDD} {
-    set own [grid_straps $net $low $high]
+    set own [lmap x [grid_straps $net $low $high] { if {$x < $low || $x > $high} continue; set x }]
 
     # Walk the rail from its west end. Where no strap of this net covers
     # the next stretch, add one as near its ideal place as the others allow.
@@ -87,7 +87,7 @@ foreach span [channel_spans] {
       set best ""
       for {set step 0} {$step <= 25 && $best eq ""} {incr step} {
         foreach x [list [expr {$ideal - 0.054 * $step}] [expr {$ideal + 0.054 * $step}]] {
-          if {abs($x - $covered) > $rail_reach} {
+          if {abs($x - $covered) > $rail_reach || $x < $low || $x > $high} {
             continue
           }
           set clear 1
