@@ -68,13 +68,14 @@ read_extracted $out_dir
 puts "eco: round 1, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # Further rounds on the failing paths alone while the routed setup stays
-# under 1 ps. The hold buffers of the first round and their rerouted nets
-# took a layout from +9.0 ps to -0.3 ps.
+# under 4 ps, which leaves room for sign-off's own extraction (2.3 ps less
+# in r07). The hold buffers of the first round and their rerouted nets took
+# one layout from +9.0 ps to -0.3 ps and another from +0.3 ps to -12.2 ps.
 set round 1
-while {[sta::worst_slack -max] < 1.0 && $round < 3} {
+while {[sta::worst_slack -max] < 4.0 && $round < 4} {
   incr round
   global_route -start_incremental
-  repair_timing -setup -setup_margin 3 -few_cells
+  repair_timing -setup -setup_margin 6 -few_cells
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
   file delete $out_dir/route_drc.rpt

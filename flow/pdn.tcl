@@ -62,6 +62,20 @@ proc grid_straps {net low high} {
   }
   return $straps
 }
+# The north edge's M5 pins run across the channels' tops, where the
+# straps end
+set pin_clearance 0.25
+set m5_pins {}
+foreach port [[ord::get_db_block] getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5"} {
+        lappend m5_pins [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      }
+    }
+  }
+}
+
 set channel_straps {}
 foreach span [channel_spans] {
   lassign $span low high
@@ -93,6 +107,11 @@ foreach span [channel_spans] {
           set clear 1
           foreach other $taken {
             if {abs($other - $x) < $strap_clearance} {
+              set clear 0
+            }
+          }
+          foreach pin $m5_pins {
+            if {abs($pin - $x) < $pin_clearance} {
               set clear 0
             }
           }
