@@ -99,7 +99,7 @@ foreach span [channel_spans] {
       }
       set ideal [expr {min($covered + $rail_reach, $high)}]
       set best ""
-      for {set step 0} {$step <= 25 && $best eq ""} {incr step} {
+      for {set step 0} {$step <= 60 && $best eq ""} {incr step} {
         foreach x [list [expr {$ideal - 0.054 * $step}] [expr {$ideal + 0.054 * $step}]] {
           if {abs($x - $covered) > $rail_reach || $x < $low || $x > $high} {
             continue
