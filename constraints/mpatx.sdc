@@ -118,6 +118,15 @@ set_input_delay {*}$clk_outside -min 0 [get_ports m_axis_tready]
 set scan_in_ports [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$clk_outside -max [expr {0.50 * $clk_period}] $scan_in_ports
 set_input_delay {*}$clk_outside -min 0 $scan_in_ports
+
+# Outside shift scan_in reaches only the SI pins of the chain heads, which
+# scan_en = 0 deselects. The equivalence proof of the final netlist holds
+# scan_en at 0 and finds it equal to the RTL, where scan_in drives nothing,
+# so no register takes scan_in there. Its hold check stays.
+if {$mpatx_mode ne "shift"} {
+  # scan_in drives only deselected SI pins outside shift (make equivalence)
+  set_false_path -setup -from [get_ports scan_in*]
+}
 set_output_delay {*}$clk_outside -max [expr {0.50 * $clk_period}] [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]
 

@@ -323,7 +323,7 @@ def check_chains(design, check, unstitched_ok):
             return None, 0
         for instance, pin in candidates:
             master = components.get(instance, ("", None))[0]
-            through = (master.startswith("DLL") and pin == "D") or (re.match(r"(BUF|INV|HB)", master) and pin == "A")
+            through = (master.startswith("DLL") and pin == "D") or (re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master) and pin == "A")
             if through:
                 output = outputs.get((instance, "Q")) or outputs.get((instance, "Y"))
                 if output:
