@@ -231,21 +231,22 @@ proc buffer_ports_at_pins {} {
       continue
     }
 
-    # Insert the buffer on the pin's side of the net
+    # Insert the buffer on the pin's side of the net. The port keeps its
+    # net, which bears its name in the netlist, and the cells move to a new
+    # one behind the buffer.
     set stem [string map {[ _ ] {}} $name]
     set buffer [odb::dbInst_create $block $master port_buffer_$stem]
     set inner [odb::dbNet_create $block port_net_$stem]
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $inner
+    }
     if {[$port getIoType] eq "INPUT"} {
-      foreach term [$net getITerms] {
-        $term disconnect
-        $term connect $inner
-      }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
-      $port connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
 
     # Place it at the pin, inside the core

@@ -68,6 +68,12 @@ puts "shift_ir: supply [format %.3f $supply_volts] V, limit [format %.1f $limit_
 # Design and constraints of the mode
 read_def $def_file
 read_sdc $project/constraints/mpatx_$mode.sdc
+
+# The shift constraints time scan_en, so hold it at 1 here, as the tester
+# does through a shift: every clock gate then passes the shift clock
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 set block [ord::get_db_block]
 set unplaced 0
 foreach inst [$block getInsts] {
