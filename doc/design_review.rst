@@ -7,7 +7,7 @@ gives a case that failed, its severity, the change made to the design or the rea
 the bench run (``+test=NAME``) or check that covers it. Rows DR-1 to DR-14 come from the review
 of the plan, rows R2-1 to R2-5 from the review of the later changes to resets, BIST and
 retransmission, rows R3-1 to R3-7 from the RTL, the bench and the protocol models, and rows
-R4-1 to R4-4 from the sign-off of the first full layout (run r07).
+R4-1 to R4-5 from the sign-off of the first full layout (run r07) and its closure (runs r08 and r09).
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,13 @@ R4-1 to R4-4 from the sign-off of the first full layout (run r07).
      - After the tree is built, port registers more than 20 ps from the mean move to a nearby
        leaf of their own tree or gated branch.
      - ``make flow-gate`` (run r08)
+   * - R4-5
+     - Outside shift, ``scan_in`` reaches only the SI pins of the chain heads, yet its paths were
+       timed at the 0.64 ns period from the 50% budget. With port buffers and the hold buffers
+       that the zero minimum delay needs, the routed repair of one build stopped at +0.8 ps on
+       ``scan_in`` into ``u_mbist.word[44]/SI``.
+     - low
+     - Outside shift the setup check from ``scan_in`` is false; its hold check stays. The proof is
+       the equivalence of the final netlist to the RTL with ``scan_en`` held at 0, in which
+       ``scan_in`` drives nothing, so no register can take it.
+     - ``make equivalence``, sign-off ``exceptions`` (run r09)

@@ -25,3 +25,8 @@ Records
   flow kept the main-line grid.
 - ``r07_signoff_with_repair.rst``: the main line with the repair on the routed database, rebuilt
   from a clean folder, and its whole sign-off.
+- ``r08_closure_builds.rst``: the causes of the open items of r07, and the builds that took
+  the port buffers, the channel straps, the timing of ``scan_en`` and the port-register move
+  through the flow.
+- ``r09_release.rst``: release 1.0, its clean build and whole sign-off, with each mode at each
+  corner.

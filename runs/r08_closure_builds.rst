@@ -3,11 +3,12 @@ r08: port buffers, channel straps, scan_en timing and skew
 ==============================================================
 
 The whole sign-off of r07 left the static drop (VDD 2.60%, VSS 3.30% against 2.4%) and the port
-buffers (30 ports) open, and the flow's own port-skew gate read 33.0 ps against 32 ps. Three
-trial builds (``c1``, ``c2`` and ``c2`` rebuilt) took the fixes through the flow at eight
-threads from RTL 7cf22e2. The slack figures are the flow's own; the drop figures are the
-project's own estimate (``scripts/shift_ir.tcl`` with ``IR_MODE=func``), which read 2.33% and
-2.59% on the r07 layout where sign-off read 2.60% and 3.30%, so they are estimates.
+buffers (30 ports) open, and the flow's own port-skew gate read 33.0 ps against 32 ps. Trial
+builds (``c1``, ``c2``, ``c2`` rebuilt and ``c3``) took the fixes through the flow at eight
+threads from RTL 7cf22e2, and clean builds in a fresh clone followed. The slack figures are the
+flow's own. The drop figures are the project's own estimate (``scripts/shift_ir.tcl`` with
+``IR_MODE=func``), which read 2.33% and 2.59% on the r07 layout where sign-off read 2.60% and
+3.30%, so they are estimates.
 
 Causes
 ------
@@ -116,4 +117,28 @@ Builds
        ``scan_en`` timed, hold +10.5 ps. Drop estimate VDD 1.18%, VSS 1.68%, the worst VSS point
        at the west end of the eastern channel's rows, 3.6 um from the nearest strap over its rows
 
-The build of commit 1965b6c from an empty folder and its whole sign-off are run r09.
+   * - c3 (1965b6c)
+     - straps counted only over the rows, rounds of the routed repair up to 1 ps
+     - one router marker: M5 spacing between the ``scan_in[5]`` pin on the north edge and the new
+       VSS strap of the western channel. Routed setup +0.3 ps, the routed repair's hold buffers
+       -12.2 ps, its second round +2.7 ps. The straps now keep 0.25 um from the north edge's M5
+       pins (e431693); with the pins kept clear the search for room was too short, and the grid
+       stage stopped in the next clean build (fixed in 870d7f8)
+   * - clean build of 870d7f8
+     - the channel straps clear of the pins, rounds up to 4 ps
+     - routed setup +0.8 ps after four rounds, each stuck at ``scan_in`` into
+       ``u_mbist.word[44]/SI`` behind the hold buffers that the zero minimum delay needs. The
+       floorplan check traced one chain through a CKINVDC inverter and stopped. The setup check
+       from ``scan_in`` outside shift is false since d78d673 (row R4-5 of the design review),
+       and the trace follows clock inverters
+   * - clean build of d78d673
+     - the ``scan_in`` exception
+     - flow gate passed: setup +14.0 ps in func, mbist and capture at SS, +592.7 ps in shift,
+       hold +6.4 ps at FF, port skew 29.6 ps at SS and 21.1 ps at FF, no router marker; the
+       project's own checks passed and the final netlist proved equivalent (25 s). Sign-off's
+       ``structure`` then failed: the output ports had moved to their buffers' new nets, and the
+       netlist writer gave the old net, which kept the port's name, the port as well, so it found
+       344 loops through the output buffers (and the hold buffers on them) and nets whose drivers
+       could fight. The run was stopped. Each port now keeps its own net (0caf5eb)
+
+The build of commit 0caf5eb from a clean checkout and its whole sign-off are run r09.

@@ -6,3 +6,9 @@ r04,2026-12-21,df644f2,detailed route,58984,80452,14236,,-12.3,-17.6,7.6,0,0,"le
 r05,2026-12-21,13eb2a7,sign-off,59904,77077,14576,56.6,13.5,0,8.8,0,0,"main line, whole sign-off: ir, electrical, exceptions fail; 25 checks pass"
 r06,2026-12-21,d10110d..3af5e2c,global route,59904,,,,-49.6,,,0,,"six builds with M5 straps at 2.7 um; none closed setup before detailed routing (records r06)"
 r07,2026-12-21,3af5e2c,sign-off,59904,77077,14581,56.6,13.5,0,9.5,0,0,"main line with the repair on the routed database; clean rebuild gave the same DEF and netlist"
+r08,2026-12-21,c1 (work before 99eae4e),detailed route,59904,76571,,,-24.9,,4.5,0,0,"port buffers and channel straps; drop estimate 1.27% and 1.55%; the routed repair sized all cells and lost 26 ps"
+r08,2026-12-21,c2 (work before 99eae4e),global route,59904,76571,,,-39.2,,10.2,0,,"hold buffers at global route took setup below the route gate"
+r08,2026-12-21,c2 rebuilt (99eae4e),detailed route,59904,76571,,,4.9,0,10.5,0,0,"setup repair after the hold repairs; second routed round +4.9 ps; drop estimate 1.18% and 1.68%"
+r08,2026-12-21,1965b6c (c3),detailed route,59904,,,,2.7,0,10.4,0,1,"M5 spacing marker between a north-edge pin and a channel strap"
+r08,2026-12-21,870d7f8,detailed route,59904,,,,0.8,0,10.4,0,0,"routed repair stuck on scan_in into a chain head; chain trace stopped at a clock inverter"
+r08,2026-12-21,d78d673,detailed route,59904,77794,14730,56.6,14.0,0,6.4,0,0,"flow gate and own checks pass; sign-off structure failed on output buffers (344 loops)"
