@@ -499,7 +499,7 @@ What a pass does not cover:
   open or short, but extracted no device, and the SRAMs were taken as their LEF pins.
 - The PDK has no antenna rules, so antenna was not checked.
 - ``gatesim``, ``equiv`` and ``rtl`` hold ``scan_en`` and ``scan_mode`` at 0 and leave
-  ``scan_out`` out. The chains were simulated on the placed netlist only (``make scan-check``).
+  ``scan_out`` out. The chains are simulated on the final netlist by ``make scan-check``.
   ``rtl`` compared 177 of 73,681 points by 20,000 random cycles rather than by proof. The
   project's equivalence proof (``make equivalence``) found the final netlist equivalent to the
   RTL in r07, with ``scan_en`` at 0.

@@ -541,6 +541,12 @@ so it is 0 in function. Every clock gate opens on ``scan_en``, so every flop shi
 wrappers hold each macro's request low and its clock gate closed while ``scan_en`` is 1, and the
 macros are not in the chains.
 
+Change ``scan_en`` no earlier than half a shift period after a rising edge, and hold it for at
+least the whole next shift cycle before the next edge that must see it, so before the capture
+pulse too. The timing assumes this: ``scan_en`` reaches its last SE pin 1,080 ps after the port
+at the slow corner (run r09), and the falling-edge TDO register takes a change one shift period
+after the other flops.
+
 In capture the two clocks are timed as unrelated, so no capture may rely on a path between a
 ``clk`` flop and a ``tck`` flop. The 1,280 read-data flops of the SRAM wrappers (64 per macro,
 in chains 5, 6 and 7) capture the macros' outputs, which scan cannot load. Treat them as unknown
@@ -774,17 +780,15 @@ Netlist simulations
        with its run time
      - pass
    * - ``make scan-check``, shift simulation
-     - placed netlist with the chains stitched, without cell delays
+     - final netlist, without cell delays
      - a load of all 24 chains, every flop checked in place, one capture and an unload, with no
        SRAM clock edge or request in shift
-     - 24 of 24 chains pass
+     - 24 of 24 chains pass (run r09; the placed netlist in r07)
 
 Sign-off ran the same two BIST runs on the synthesized netlist and in the RTL bench, and both
 passed in r07.
 
-No simulation shifts the chains of the final netlist, which adds the clock tree and the hold and
-routed repairs to the placed one. Sign-off's ``gatesim``, ``equiv`` and ``rtl`` checks hold
-``scan_en`` and ``scan_mode`` at 0 and leave ``scan_out`` out, and the project's equivalence
-proof holds ``scan_en`` at 0 and leaves ``scan_out`` out as well. The final netlist's chains rest
-on the shift simulation of the placed netlist, on the stitch running only at placement, and on
-sign-off's shift-mode timing.
+Sign-off's ``gatesim``, ``equiv`` and ``rtl`` checks hold ``scan_en`` and ``scan_mode`` at 0 and
+leave ``scan_out`` out, and so does the project's equivalence proof, so the chains of the final
+netlist rest on the project's shift simulation and on sign-off's shift-mode timing, in which
+``scan_en`` is timed to every SE pin.

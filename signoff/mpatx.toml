@@ -96,12 +96,12 @@ from = ["u_tap.control"]
 to = ["u_mbist.background", "u_mbist.pending"]
 reason = "the mask stays in BIST_CTRL while start is high, and the sequencer takes it only at launch, a tick of its state clock gate that follows the synchronized start"
 
-# BIST start and mask in capture
+# BIST start and mask in capture and shift
 [[crossing]]
 scheme = "static"
 from = ["u_tap.control"]
-modes = ["capture"]
-reason = "scan_mode = 1 holds the TAP and its BIST control register in reset in capture, so start and mask stay 0 and the sequencer stays blocked"
+modes = ["capture", "shift"]
+reason = "scan_mode = 1 holds the TAP and its BIST control register in reset in capture and shift, so start and mask stay 0 and the sequencer stays blocked; shift now times scan_en, so its functional paths are searched there too"
 
 # BIST done to the TAP
 [[crossing]]
