@@ -49,7 +49,7 @@ ci-own:
 
 # Rebuild every stage and run the whole sign-off and the project's own checks
 signoff: final signoff-own
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 signoff-own: ci-own shift-ir
 
