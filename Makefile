@@ -215,16 +215,18 @@ $(foreach stage,$(TIMING_STAGES),$(eval $(call timing_rule,$(stage))))
 
 # Gate on the final layout: placement, supplies, routes, constraints and
 # slack in every mode, less the open items that signoff/pending lists. The
-# bad case must fail, and pass once its items are listed.
+# constraint check takes out the unread inputs that the sign-off
+# configuration allows under [[allow]], and nothing else. The bad case must
+# fail, and pass once its items are listed.
 FLOW_GATE_CASES := tests/cases
 FLOW_GATE_CASE := $(FLOW_GATE_CASES)/flow_gate_bad
 
 flow-gate: $(foreach mode,$(MODES),$(FINAL_DIR)/timing_$(mode).txt) $(FINAL_DIR)/final_checks.txt $(ECO_DIR)/route_counts.txt
 	@echo "flow-gate: bad case $(FLOW_GATE_CASE), expected to fail"
-	@if python3 scripts/flow_gate.py --build $(FLOW_GATE_CASE) --pending $(FLOW_GATE_CASES)/flow_gate_none.pending; then \
+	@if python3 scripts/flow_gate.py --build $(FLOW_GATE_CASE) --pending $(FLOW_GATE_CASES)/flow_gate_none.pending --config signoff/mpatx.toml; then \
 	  echo "flow-gate: the bad case passed"; exit 1; fi
-	python3 scripts/flow_gate.py --build $(FLOW_GATE_CASE) --pending $(FLOW_GATE_CASES)/flow_gate_bad.pending
-	python3 scripts/flow_gate.py --build $(BUILD) --pending signoff/pending --report $(FINAL_DIR)/flow_gate.txt
+	python3 scripts/flow_gate.py --build $(FLOW_GATE_CASE) --pending $(FLOW_GATE_CASES)/flow_gate_bad.pending --config signoff/mpatx.toml
+	python3 scripts/flow_gate.py --build $(BUILD) --pending signoff/pending --config signoff/mpatx.toml --report $(FINAL_DIR)/flow_gate.txt
 
 # Pictures of the floorplan, the placement and the routes, and a small one
 # for the README

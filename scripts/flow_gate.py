@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 MODES = ("func", "mbist", "shift", "capture")
 CORNERS = ("slow", "fast")
@@ -40,6 +41,65 @@ def number(figures, key, path):
         raise ReportError(f"{path}: {key} is not a number: {' '.join(figures[key])}")
 
 
+def read_unread_inputs(path):
+    """Port names that the sign-off configuration allows as unread inputs"""
+    if not os.path.isfile(path):
+        raise ReportError(f"{path} not found")
+    with open(path, "rb") as config:
+        try:
+            data = tomllib.load(config)
+        except tomllib.TOMLDecodeError as error:
+            raise ReportError(f"{path}: {error}")
+    names = set()
+    for entry in data.get("allow", []):
+        if entry.get("what") == "unread_input":
+            if not entry.get("reason"):
+                raise ReportError(f"{path}: an unread_input entry gives no reason")
+            names.update(entry.get("names", []))
+    return names
+
+
+def constraint_findings(path, unread):
+    """Lines of the report's check_setup section, less the unread inputs that
+    the configuration allows. A warning counts only its names that are not
+    allowed; a warning whose names don't match its count counts in full."""
+    lines = []
+    with open(path) as report:
+        inside = False
+        for line in report:
+            if line.rstrip() == "check_setup:":
+                inside = True
+                continue
+            if inside:
+                if line.startswith("Startpoint:") or line.startswith("No paths found"):
+                    break
+                if line.strip():
+                    lines.append(line.rstrip())
+    findings = []
+    index = 0
+    while index < len(lines):
+        header = re.match(r"Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$", lines[index])
+        if header:
+            count = int(header.group(1))
+            names = []
+            index += 1
+            while index < len(lines) and lines[index].startswith("  "):
+                names.append(lines[index].strip())
+                index += 1
+            if len(names) != count:
+                findings.append(f"{lines[index - len(names) - 1]} ({len(names)} names listed)")
+                findings.extend(names)
+                continue
+            left = [name for name in names if re.sub(r"\[\d+\]$", "", name) not in unread]
+            if left:
+                findings.append(f"{len(left)} unconstrained endpoints not allowed as unread inputs")
+                findings.extend(left)
+            continue
+        findings.append(lines[index])
+        index += 1
+    return len(lines), findings
+
+
 def read_pending(path):
     """Keys of the project's own rows: those whose key has no colon"""
     rows = {}
@@ -59,7 +119,7 @@ def read_pending(path):
     return rows
 
 
-def gather(build):
+def gather(build, unread):
     """(key, passed, detail) for each check"""
     results = []
     route_path = os.path.join(build, "eco", "route_counts.txt")
@@ -86,7 +146,11 @@ def gather(build):
         path = os.path.join(build, "final", f"timing_{mode}.txt")
         timing = read_figures(path)
         lines = number(timing, "check_setup_lines", path)
-        results.append((f"constrained/{mode}", lines == 0, f"check_setup prints {lines:.0f} lines"))
+        section, findings = constraint_findings(path, unread)
+        if section != lines:
+            raise ReportError(f"{path}: check_setup_lines {lines:.0f}, but the check_setup section has {section}")
+        results.append((f"constrained/{mode}", not findings,
+                        f"check_setup prints {lines:.0f} lines, {len(findings)} left once the allowed unread inputs are taken out"))
         for corner in CORNERS:
             setup = number(timing, f"setup_wns_ps_{corner}", path)
             tns = number(timing, f"setup_tns_ps_{corner}", path)
@@ -112,13 +176,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="build folder with eco/ and final/ reports")
     parser.add_argument("--pending", required=True, help="list of open items; rows whose key has no colon belong to this gate")
+    parser.add_argument("--config", required=True, help="sign-off configuration whose [[allow]] entries name the unread inputs")
     parser.add_argument("--report", help="file for the results")
     args = parser.parse_args()
 
     print(f"flow_gate: reading the reports in {args.build}")
     try:
         pending = read_pending(args.pending)
-        results = gather(args.build)
+        unread = read_unread_inputs(args.config)
+        results = gather(args.build, unread)
     except (ReportError, OSError) as error:
         print(f"flow_gate: FAIL, {error}")
         return 1
