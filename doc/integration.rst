@@ -10,9 +10,10 @@ outline leaves free. Both instances use the same views. The ports and packet for
 the MPATX interface, the design in the MPATX specification, and the test access in the MPATX TAP
 and BIST programming note.
 
-The figures below come from run r07 (flow commit 3af5e2c, RTL 7cf22e2), the last whole sign-off
-run, which did not sign the block off. Each figure names its source, and the release run
-replaces them.
+The figures below come from run r09, the build of the release layout: ``make signoff`` in a clean
+checkout of commit 0caf5eb (RTL 7cf22e2), which built every stage and ran the whole sign-off. That
+run did not sign the block off, for the reasons given under Sign-off coverage below. Each figure
+names its source.
 
 
 Clocks and resets
@@ -73,11 +74,12 @@ Either reset works without the other. Hold both low at power-up with ``clk`` run
      - 260 ``clk`` edges after ``rst_n`` rises
      - 261 ``clk`` cycles after ``trst_n`` falls, if a run was aborted
 
-The 260 edges are the two of the synchronizer and the 258 that the r07 bench and ``gatesim`` runs
-measure from the synchronizer's release. The 261 cycles are from r07's ``gatesim`` run
-``test=bist`` on the final netlist. A reset stops the output in the middle of a packet, so the TCP
-offload engine must discard a packet that it was receiving, and the RDMA engine must start again
-at the first beat of a packet. Resetting the three blocks of a port together meets both needs.
+The 260 edges are the two of the synchronizer and the 258 that the r09 bench and ``gatesim`` runs
+measure from the synchronizer's release. The 261 cycles are from r09's ``gatesim`` run
+``test=bist`` on the final netlist, the same from each of its four initial states. A reset stops
+the output in the middle of a packet, so the TCP offload engine must discard a packet that it was
+receiving, and the RDMA engine must start again at the first beat of a packet. Resetting the
+three blocks of a port together meets both needs.
 
 
 Port timing
@@ -176,15 +178,18 @@ is launched on the falling edge of ``tck`` and its budget counts from that edge.
 offload engine should drive it from a flop.
 
 Because the budgets count from the mean arrival at the port registers, the chip must clock its
-flops on these paths at that arrival. In r07 sign-off the mean arrival from the ``clk`` pin was
-369.9 ps at the slow corner, 275.0 ps at the typical corner and 222.5 ps at the fast corner, and
-from the ``tck`` pin 374.5 ps, 282.9 ps and 231.8 ps. The port registers of ``clk`` lay within
-30.6 ps of their mean at the slow corner (sign-off ``clocks``, 32 ps allowed). The flow's own
-measure of the same skew reads 33.0 ps, which is listed as open in ``signoff/pending``.
+flops on these paths at that arrival. In r09 sign-off the mean arrival from the ``clk`` pin was
+386.8 ps at the slow corner, 283.9 ps at the typical corner and 227.4 ps at the fast corner, and
+from the ``tck`` pin 372.2 ps, 281.2 ps and 230.2 ps. The port registers of ``clk`` lay within
+21.7 ps of their mean at the slow corner and 16.4 ps at the fast corner (sign-off ``clocks``,
+32 ps allowed). The flow's own measure of the same skew reads 23.0 ps at the slow corner and
+16.9 ps at the fast corner in r09, against the same 32 ps.
 
-Sign-off also wants a buffer between each switching port and the logic behind it. In r07,
-30 ports meet logic directly (``m_axis_tready``, ``m_axis_tvalid``, some ``s_axis_tdata`` bits and
-the ``scan_out`` gates), and the item is open in ``signoff/pending``.
+Sign-off also wants a buffer between each switching port and the logic behind it. The flow puts
+a ``BUFx4f_ASAP7_75t_L`` of its own beside the pin of every signal port other than the clocks,
+and the repairs keep it. The r09 build has 711 of them. Sign-off ``electrical`` passed 37 of 37
+items in r09 and found no port that meets logic directly. The 32 ``s_axis_tkeep`` inputs reach
+no cell, because the byte count comes from ``tuser``, so they have no buffer.
 
 
 Outline
@@ -208,7 +213,7 @@ The block is an L, a box ``4u`` wide and ``3u`` high without its northeast quart
      - 144.72 um by 108.54 um, from (144.72, 108.54) to (289.44, 217.08) um
 
 The TX MAC's FIFO macros of the same port take the quarter and abut the block along its two inner
-edges, which carry no pins. The final DEF of r07 has no row, cell, wire or power shape in the
+edges, which carry no pins. The final DEF of r09 has no row, cell, wire, via or power shape in the
 quarter, so the chip may use every layer there. Over the L itself the block routes signals on M1
 to M7 and its power mesh on M8 and M9, so the chip routes nothing across it.
 
@@ -216,7 +221,8 @@ to M7 and its power mesh on M8 and M9, so the chip routes nothing across it.
 Pins
 ----
 
-The pin positions are those of the final DEF of r07, in um from the southwest corner.
+The pin positions are those of the final DEF of r09, in um from the southwest corner, taken at
+the centre of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +282,9 @@ across. A bump belongs to the block when its centre lies inside the outline, whi
 and 18 VSS bumps, and the bumps above the northeast quarter belong to the FIFO macros. Some pads
 reach past the outline: the VSS column at x = 287.5 um by 6.06 um to the east, the VDD row at
 y = 212.5 um by 3.42 um to the north, and the two VSS pads at x = 137.5 um north of the inner
-corner by 0.78 um over the free quarter. Each bump feeds five 1.6 um M9 straps and five M8
-straps of its rail under its pad, and M8 and M9 carry nothing else.
+corner by 0.78 um over the free quarter. Under each pad, three 1.6 um M9 straps and three M8
+straps of its rail are drawn 7.2 um apart, with the middle one at the pad's centre (final DEF of
+r09). The bump feeds the crossings of these straps, and M8 and M9 carry nothing else.
 
 The drop figures assume exactly these feed points (``signoff/mpatx.bumps.toml``, generated from
 the final DEF by ``scripts/bump_sources.py``, and the lattice of ``flow/pdn.tcl``). The chip must
@@ -291,19 +298,19 @@ place the block so that its bumps fall on them.
      - Value
      - Source
    * - Workload power (``test=workload``, typical corner, 0.7 V)
-     - 124.9 mW, estimate
-     - r07 sign-off ``power``
+     - 126.8 mW, estimate
+     - r09 sign-off ``power``
    * - of which the twenty SRAMs
      - 67.0 mW, estimate
-     - r07 sign-off ``power``
+     - r09 sign-off ``power``
    * - Current per rail at the workload
-     - 178 mA, estimate
-     - 124.9 mW / 0.7 V
+     - 181 mA, estimate
+     - 126.8 mW / 0.7 V
    * - Current per rail at 1.25 times the workload
-     - 223 mA, estimate
-     - 178 mA x 1.25
+     - 226 mA, estimate
+     - 181 mA x 1.25
    * - Mean current per bump at the workload
-     - VDD 8.5 mA, VSS 9.9 mA, estimate
+     - VDD 8.6 mA, VSS 10.1 mA, estimate
      - 21 and 18 bumps
 
 The power figures are estimates because the SRAM has only typical views. Sign-off adds 2.5 mW to
@@ -321,27 +328,27 @@ may use what is left for the package and the bumps, rail by rail.
 
    * - Case
      - Limit
-     - Block (r07)
+     - Block (r09)
      - Left for the top
    * - VDD, workload
      - 2.4%
-     - 2.60% (18.2 mV at ``clkbuf_leaf_165_clk``), estimate
-     - none
+     - 1.42% (9.9 mV at ``clkbuf_7_9__f_clk``), estimate
+     - 0.98%
    * - VSS, workload
      - 2.4%
-     - 3.30% (23.1 mV at ``clkbuf_0__025210_``), estimate
-     - none
+     - 1.63% (11.4 mV at ``clkbuf_leaf_3__025233_``), estimate
+     - 0.77%
    * - VDD, scan shift at 25% toggle
      - 3%
-     - 0.47%, project's own estimate (``make shift-ir``)
-     - 2.53%
+     - 0.17%, project's own estimate (``make shift-ir``)
+     - 2.83%
    * - VSS, scan shift at 25% toggle
      - 3%
-     - 0.44%, project's own estimate (``make shift-ir``)
-     - 2.56%
+     - 0.24%, project's own estimate (``make shift-ir``)
+     - 2.76%
 
-In r07 the block alone is over the workload limit on both rails, so nothing is left for the top
-until the block's drop is closed. The item is open in ``signoff/pending``.
+The workload rows come from sign-off ``ir`` of r09, which passed on both rails, and the scan shift
+rows from ``make shift-ir`` in the same build, at 14.0 mW.
 
 
 Placing the two instances
@@ -423,7 +430,7 @@ Test access
      - 0
      - capture at 0.64 ns
 
-The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of 994 to 995 flops in r07.
+The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of 994 to 995 flops in r09.
 ``scan_mode = 1`` holds the TAP in reset, so BIST cannot run during scan.
 
 Each instance has its own TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``), which the chip's
@@ -437,7 +444,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the final routed database into
-``build/mpatx/views``. The views are built, not kept in the repository.
+``build/mpatx/views``. The views are built, not kept in the repository. In r09 they were built
+from the release layout, and ``make views-check`` read each of them back.
 
 .. list-table::
    :header-rows: 1
@@ -482,28 +490,41 @@ Views
 Sign-off coverage
 -----------------
 
-The whole sign-off run of r07 passed 26 checks: lock, size, structure, design, bench, coverage,
-crossings, lvs, grid, placement, macros, equiv, parasitics, slack, corners, gatesim, power, rtl,
-drc, mutants, exceptions, constrained, clocks, sdc, routing and goals. ``ir`` failed and
-``electrical`` is open, both listed in ``signoff/pending``. Frozen, antenna, rebuilt, levels,
-faults and record did not apply.
+The whole sign-off run of r09 passed 26 checks: design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. Lock, frozen,
+antenna, rebuilt, levels and faults had nothing to judge (for lock, no locked copy stood beside
+the clean checkout). Two checks failed, so r09 does not sign the block off:
+
+- ``crossings`` passed 13 of 14 items. With ``scan_en`` timed in shift, the search followed the
+  functional paths of the shift mode, where ``u_mbist.background`` and ``u_mbist.pending`` take
+  the TAP's BIST control (``u_tap.control``), and the static entry for that control named
+  capture alone. The entry now
+  names shift too (commit c836df6), and ``signoff run --only crossings`` on the r09 layout then
+  passed 14 of 14.
+- ``record`` failed because the run was made without ``--record``, so the recorded figures it
+  compared against were still r07's.
+
+No item is left open in ``signoff/pending``.
 
 What a pass does not cover:
 
 - The SRAM has typical views only. Timing through it is derated by 10% at every corner, and the
   power, the drop and the timing that rest on it are estimates.
-- ``drc`` judged 128 of the die's 638 windows in r07, a sample that another seed draws anew.
-  102,104 markers in 14 rules that stock ASAP7 blocks also break were not judged, and the SRAMs
-  were taken as their LEF pins.
+- ``drc`` judged 128 of the die's 638 windows in r09, a sample that another seed draws anew.
+  109,638 markers in 14 rules that stock ASAP7 blocks also break were not judged, and the SRAMs
+  were taken as their LEF pins. Runs of ``drc`` alone on the r09 layout with seeds 2 and 3 judged
+  128 more windows each and passed, with 106,000 and 104,658 markers in 16 such rules left
+  unjudged.
 - ASAP7 has no LVS deck. ``lvs`` traced the GDS's metal and vias to the cells' pins and found no
   open or short, but extracted no device, and the SRAMs were taken as their LEF pins.
 - The PDK has no antenna rules, so antenna was not checked.
 - ``gatesim``, ``equiv`` and ``rtl`` hold ``scan_en`` and ``scan_mode`` at 0 and leave
-  ``scan_out`` out. The chains are simulated on the final netlist by ``make scan-check``.
-  ``rtl`` compared 177 of 73,681 points by 20,000 random cycles rather than by proof. The
-  project's equivalence proof (``make equivalence``) found the final netlist equivalent to the
-  RTL in r07, with ``scan_en`` at 0.
-- ``crossings`` did not search the shift mode, and took the BIST control as static in capture on
-  the reason given, without checking it.
+  ``scan_out`` out. The chains are simulated on the final netlist by ``make scan-check``, which
+  passed all 24 in r09. ``rtl`` compared 905 of its 74,466 points by 64 random runs of 20,000
+  cycles rather than by proof. The project's equivalence proof (``make equivalence``) found the
+  final netlist equivalent to the RTL in r09, with ``scan_en`` at 0.
+- ``crossings`` takes ``scan_en`` and every ``scan_in`` as 0, so it does not search the paths
+  along the chains. It took the BIST control as static on the reason given, without checking it.
 - ``gatesim`` ran without cell delays.
 - The drop in scan shift is the project's own estimate, not a sign-off figure.

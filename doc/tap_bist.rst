@@ -15,8 +15,8 @@ commands, and after it every connection must be set up again. Run scan before BI
 BIST controller is logic that the scan test screens first (Memory test fundamentals, section 5).
 
 Figures below name their source. Cycle counts are derived from the RTL at the freeze (commit
-7cf22e2) and checked against sign-off's gate-level runs of run r07. Chain and layout figures come
-from the r07 build (flow commit 3af5e2c). A release run replaces them.
+7cf22e2) and checked against sign-off's gate-level runs of run r09. Chain and layout figures come
+from the r09 build of the release layout (``make signoff`` in a clean checkout of commit 0caf5eb).
 
 
 Instructions
@@ -294,7 +294,7 @@ Capture-DR take 13 ``tck`` cycles of that, which gives the wait in Run-Test/Idle
      - ``clk`` edges to ``done``
      - Time at 0.64 ns
      - ``tck`` cycles in Run-Test/Idle at 20 ns
-     - Update-DR to ``s_axis_tready``, r07 gate level
+     - Update-DR to ``s_axis_tready``, r09 gate level
    * - 1
      - 2,560
      - 2,571
@@ -320,7 +320,7 @@ Capture-DR take 13 ``tck`` cycles of that, which gives the wait in Run-Test/Idle
      - 320
      - 10,509
 
-The last column comes from sign-off's ``gatesim`` check of r07, run ``test=bist_macros`` on the
+The last column comes from sign-off's ``gatesim`` check of r09, run ``test=bist_macros`` on the
 final netlist from four initial states. It times every mask from the ``tck`` edge that leaves
 Update-DR to ``s_axis_tready`` rising, which is ``done`` plus 258. Every mask with the same number
 of backgrounds gave the same count, and each count equals ``2,560n + 11 + 258``. The synthesized
@@ -331,7 +331,7 @@ Decoding a result
 -----------------
 
 The macro index ``i`` of the fail map names the instance and the data that its word address
-``a`` holds. Positions are from the final DEF of r07 and give the lower-left corner of the placed
+``a`` holds. Positions are from the final DEF of r09 and give the lower-left corner of the placed
 macro (16.72 um by 42.0 um) from the block's origin. ``FN`` is mirrored about the y axis, so its
 pins face east. ``N`` faces west. The DEF writes the brackets of the paths escaped.
 
@@ -445,7 +445,7 @@ pins face east. ``N`` faces west. The DEF writes the brackets of the paths escap
      - N
      - slot 3 of ``4a + 3``
 
-For example, the failing run of ``test=bist`` in r07's ``gatesim`` read done 1, pass 0, fail
+For example, the failing run of ``test=bist`` in r09's ``gatesim`` read done 1, pass 0, fail
 map 0x04000 and address 0x5B for macro 14. Bit 14 of the map is status bit 16, and the address is
 status bits 141:134. Macro 14 is ``u_snapshot_store.g_bank[10].u_sram.u_macro`` at
 (45.440, 108.864) um, and its word 0x5B holds record slot 2 of connection 366.
@@ -496,7 +496,7 @@ Resets and aborts
      - cleared (``done``, ``pass``, fail map and addresses 0)
 
 An abort reaches the sequencer through the start synchronizer within three ``clk`` cycles. In
-r07's ``gatesim`` run ``test=bist`` on the final netlist, ``s_axis_tready`` rose 261 ``clk``
+r09's ``gatesim`` run ``test=bist`` on the final netlist, ``s_axis_tready`` rose 261 ``clk``
 cycles after ``trst_n`` fell with ``tck`` stopped. Release ``trst_n`` with ``tms`` high, so that
 the controller stays in Test-Logic-Reset whichever ``tck`` edge the release meets.
 
@@ -558,7 +558,7 @@ Chains
 The chains are stitched after global placement, and no later stage stitches them again. The chain
 list that the stitch writes (``build/mpatx/place/scan_chains.tsv``) gives every element in order
 from ``scan_in``, with its cell, clock edge, clock branch and the polarity of the bit it holds.
-The r07 build has 24 chains of 994 to 995 flops (0.10% apart) and 220 lockup latches.
+The r09 build has 24 chains of 994 to 995 flops (0.10% apart) and 220 lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -590,21 +590,21 @@ The r07 build has 24 chains of 994 to 995 flops (0.10% apart) and 220 lockup lat
      - 74.940
      - 995
      - 995
-     - 14
+     - 13
      - its complement
    * - 3
      - 13.500
      - 77.484
      - 995
      - 995
-     - 16
+     - 18
      - its complement
    * - 4
      - 16.092
      - 80.028
      - 995
      - 994
-     - 10
+     - 9
      - its complement
    * - 5
      - 18.636
@@ -639,21 +639,21 @@ The r07 build has 24 chains of 994 to 995 flops (0.10% apart) and 220 lockup lat
      - 92.844
      - 995
      - 995
-     - 15
+     - 10
      - its complement
    * - 10
      - 31.404
      - 95.388
      - 995
      - 995
-     - 6
+     - 13
      - its complement
    * - 11
      - 33.996
      - 97.932
      - 995
      - 995
-     - 18
+     - 16
      - its complement
    * - 12
      - 36.540
@@ -709,14 +709,14 @@ The r07 build has 24 chains of 994 to 995 flops (0.10% apart) and 220 lockup lat
      - 118.428
      - 995
      - 995
-     - 6
+     - 5
      - its complement
    * - 20
      - 56.988
      - 120.972
      - 995
      - 995
-     - 6
+     - 7
      - its complement
    * - 21
      - 59.580
@@ -743,8 +743,8 @@ The r07 build has 24 chains of 994 to 995 flops (0.10% apart) and 220 lockup lat
 All scan pins are on M5 on the north edge (y = 217.08 um). A full load takes 995 shift cycles,
 3.98 us at 250 MHz.
 
-Chains 4 and 5 hold the TAP's scan flops (162 and 28 ``tck`` flops, among them the data and
-instruction shift registers and the ``done`` synchronizer). Chain 4 also holds the ``tdo`` flop
+Chains 4 and 5 hold the TAP's scan flops (165 and 25 ``tck`` flops in r09, among them the data
+and instruction shift registers and the ``done`` synchronizer). Chain 4 also holds the ``tdo`` flop
 (``u_tap.tdo_q``), the only falling-edge flop in the chains. It sits between two rising-edge
 ``tck`` flops and passes its bit on within the same cycle, so it takes no shift cycle of its own
 and chain 4 shifts in 994 cycles. The stages of each of the three synchronizers follow each other
@@ -753,8 +753,9 @@ in one chain.
 The lockup latches are ``DLLx1_ASAP7_75t_R``, transparent while their clock is low, each on the
 clock of the flop ahead of it. 216 sit where a chain passes between clock-gate branches of
 ``clk``, and 4 where it passes between ``clk`` and ``tck`` (two in chain 4 and two in chain 5).
-Sign-off of r07 timed the shift mode at 4 ns with setup slack +1,580.6 ps at the slow corner and
-hold slack +9.4 ps at the fast corner, the same worst hold as in the other modes.
+Sign-off of r09 timed the shift mode at 4 ns, with ``scan_en`` timed to every SE pin, and found
+setup slack +643.6 ps at the slow corner and hold slack +8.7 ps at the fast corner, the same
+worst hold as in the other modes.
 
 
 Netlist simulations
@@ -767,7 +768,7 @@ Netlist simulations
    * - Simulation
      - Netlist
      - What it shows
-     - r07
+     - r09
    * - Sign-off ``gatesim``, ``test=bist``, four initial states
      - final netlist, without cell delays
      - IDCODE, BYPASS, a failing run with a stuck-at-1 cell (macro 14, address 0x5B), a passing run
@@ -783,10 +784,12 @@ Netlist simulations
      - final netlist, without cell delays
      - a load of all 24 chains, every flop checked in place, one capture and an unload, with no
        SRAM clock edge or request in shift
-     - 24 of 24 chains pass (run r09; the placed netlist in r07)
+     - 24 of 24 chains pass
 
-Sign-off ran the same two BIST runs on the synthesized netlist and in the RTL bench, and both
-passed in r07.
+The shift simulation of r09 is in ``build/mpatx/scan_shift/scan_shift_sim.log``. It saw no SRAM
+clock edge and no request in shift, and the 1,280 read-data flops of chains 5, 6 and 7 were the
+only bits left unknown after the capture. Sign-off ran the same two BIST runs on the synthesized
+netlist from the same four initial states and in the RTL bench, and all of them passed in r09.
 
 Sign-off's ``gatesim``, ``equiv`` and ``rtl`` checks hold ``scan_en`` and ``scan_mode`` at 0 and
 leave ``scan_out`` out, and so does the project's equivalence proof, so the chains of the final

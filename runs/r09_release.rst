@@ -408,16 +408,17 @@ Two cannot be seen at the ports, by these arguments:
   The interface requires ``rst_n`` low for at least four ``clk`` cycles, which gives three
   cycles of reset, so the state at the end of reset is the same. With a one-cycle pulse a
   scratch bench read ``DROP_COUNT`` 0x101 against 1. Some pulses of the bench's reset run last
-  two or three cycles, shorter than the interface allows; that is a weakness of the bench.
+  two or three cycles, shorter than the interface allows; that is a weakness of the bench
+  (the bench holds every pulse for four cycles or more since cf7af92).
 
 DRC windows
 -----------
 
 Sign-off's ``drc`` judges 128 of the die's 638 windows. On the release layout the whole run
 drew its own 128, and ``signoff run --only drc --seed 2`` and ``--seed 3`` (each with its own
-folder) drew 128 more each. All three passed: no marker outside the 16 rule classes that stock
-blocks break too (106,000 and 104,658 such markers in the two seeds, which lie in 263 and 259
-squares of 10 um, 320 together). The SRAMs are black boxes taken as their LEF pins.
+folder) drew 128 more each. All three passed: no marker outside the rule classes that stock
+blocks break too (109,638 such markers in 14 rules in the whole run's windows, and 106,000 and
+104,658 in 16 rules in the two seeds', which lie in 263 and 259 squares of 10 um, 320 together). The SRAMs are black boxes taken as their LEF pins.
 
 Views
 -----
