@@ -10,10 +10,10 @@ outline leaves free. Both instances use the same views. The ports and packet for
 the MPATX interface, the design in the MPATX specification, and the test access in the MPATX TAP
 and BIST programming note.
 
-The figures below come from run r09, the build of the release layout: ``make signoff`` in a clean
-checkout of commit 0caf5eb (RTL 7cf22e2), which built every stage and ran the whole sign-off. That
-run did not sign the block off, for the reasons given under Sign-off coverage below. Each figure
-names its source.
+The figures below come from run r09, the first build of the release layout: ``make signoff`` in a
+clean checkout of commit 0caf5eb (RTL 7cf22e2). Run r10, ``make signoff`` in a clean checkout of
+commit cf7af92, built the same final DEF byte for byte, gave the same sign-off figures and signed
+the block off (Sign-off coverage below). Each figure names its source.
 
 
 Clocks and resets
@@ -490,22 +490,17 @@ from the release layout, and ``make views-check`` read each of them back.
 Sign-off coverage
 -----------------
 
-The whole sign-off run of r09 passed 26 checks: design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. Lock, frozen,
-antenna, rebuilt, levels and faults had nothing to judge (for lock, no locked copy stood beside
-the clean checkout). Two checks failed, so r09 does not sign the block off:
+The whole sign-off run of r10 ended ``SIGNOFF PASS``. It passed 28 checks: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and goals. Frozen, antenna, rebuilt, levels, faults and record had nothing to judge
+(record because the run wrote the recorded figures). Nothing is listed as open in
+``signoff/pending``.
 
-- ``crossings`` passed 13 of 14 items. With ``scan_en`` timed in shift, the search followed the
-  functional paths of the shift mode, where ``u_mbist.background`` and ``u_mbist.pending`` take
-  the TAP's BIST control (``u_tap.control``), and the static entry for that control named
-  capture alone. The entry now
-  names shift too (commit c836df6), and ``signoff run --only crossings`` on the r09 layout then
-  passed 14 of 14.
-- ``record`` failed because the run was made without ``--record``, so the recorded figures it
-  compared against were still r07's.
-
-No item is left open in ``signoff/pending``.
+r09 had passed 26 of these on the same layout and failed two. ``crossings`` passed 13 of 14
+items, because the static entry for the TAP's BIST control (``u_tap.control``) named capture
+alone while ``scan_en`` is timed in shift. The entry names shift too since commit c836df6.
+``record`` failed because that run was made without ``--record``.
 
 What a pass does not cover:
 

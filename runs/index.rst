@@ -30,3 +30,5 @@ Records
   through the flow.
 - ``r09_release.rst``: release 1.0, its clean build and whole sign-off, with each mode at each
   corner.
+- ``r10_signoff.rst``: the sign-off of the release build (``SIGNOFF PASS``), the release run,
+  and the whole CI run in a fresh clone.

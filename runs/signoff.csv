@@ -4,16 +4,17 @@ mpatx,bench_latency_cycles,16
 mpatx,bench_throughput_gbps,400
 mpatx,bench_traffic_end_ns,1838.4
 mpatx,bench_traffic_start_ns,288.9
-mpatx,cell_area_um2,14581.4
+mpatx,cell_area_um2,14781.2
 mpatx,core_area_um2,62675.3
 mpatx,die_area_um2,62831.6
-mpatx,excepted_endpoints,1160
-mpatx,exceptions,11
-mpatx,hold_slack_ns,0.009399
+mpatx,excepted_endpoints,1234
+mpatx,exceptions,14
+mpatx,hold_slack_ns,0.008667
 mpatx,max_delays_ns,4.64
+mpatx,multicycles,3
 mpatx,period_ns,0.64
-mpatx,power_mw,124.94
-mpatx,setup_slack_ns,0.011207
+mpatx,power_mw,126.785
+mpatx,setup_slack_ns,0.010582
 mpatx,synth_cells,59904
-mpatx,timed_endpoints,195190
-mpatx,wire_length_um,854613
+mpatx,timed_endpoints,220665
+mpatx,wire_length_um,860642
