@@ -214,6 +214,19 @@ CI
 ``.ci/run`` of commit fbfcace ran whole in a fresh clone with an empty HOME: 3,308 s of wall
 time (55 min), 13.7 GB of peak memory, and ``ci: 4 of 4 steps passed``.
 
+Release run
+-----------
+
+The records above were committed as 6efaf78. In the same clone, pulled to that commit, ``make
+final`` found every stage's inputs unchanged, and ``signoff run signoff/mpatx.toml --release -j
+8`` then ran every check again on the same build, in 5,839 s::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mpatx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` compared the run's figures with the ``runs/signoff.csv`` that r10 wrote, and every
+other figure equals r10's. Release 1.0 is tagged ``v1.0`` at 6efaf78.
+
 Not run
 -------
 
