@@ -1,5 +1,4 @@
-# Netlist helpers and the tap nets of the clk tree. Sourced by the
-# clock-tree stage after flow/setup.tcl.
+# MPATX clock tree taps
 
 # Netlist helpers
 proc driver_term {net} {

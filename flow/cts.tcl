@@ -21,8 +21,8 @@ set_wire_rc -clock -layer M5
 unset_dont_use [get_lib_cells */HB*]
 
 # Take the SRAM clock pins off their gates for the build. The builder would
-# otherwise balance them as macro sinks, about 150 ps ahead of the flops;
-# they are hung back on the register tree below at a chosen arrival.
+# otherwise balance them as macro sinks, well ahead of the flops. They are
+# hung back on the register tree below at a chosen arrival.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -40,7 +40,7 @@ set max_skew 30
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew $max_skew
 
 # Buffer clock wires over 120 um. At the default of 180 um the trunk from
-# the clk pin reached its first buffer with a 200 ps edge at the slow corner.
+# the clk pin broke the slew limit at the slow corner.
 repair_clock_nets -max_wire_length 120
 
 # Give tck a buffer if the builder left its few registers on the port net
@@ -59,8 +59,8 @@ if {$tck_bare} {
 # Delay tck's tree at its root until its registers' mean latency meets
 # clk's at the corner where it falls furthest short. In shift the tester
 # drives both clocks with one shift clock, and the paths between the TAP and
-# the core, scan hops among them, would otherwise need about 150 ps of hold
-# buffers each.
+# the core, scan hops among them, would otherwise need long chains of hold
+# buffers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set clk_latency [dict create]
@@ -93,8 +93,8 @@ foreach inst [$block getInsts] {
 puts "cts: $tck_delays buffers at the tck root, tck registers [format %.1f $shortfall] ps short of the mean clk latency"
 
 # Put the SRAM clock pins back behind their gates. Each gate is the
-# wrapper's ICGx1, which drove the macro's 25 fF clock pin with a 400 ps
-# edge at the slow corner: it takes the x4 drive, which gives 110 ps.
+# wrapper's ICGx1, too weak for the macro's 25 fF clock pin within the slew
+# limit at the slow corner, so it takes the x4 drive.
 set sram_gate_master ICGx4_ASAP7_75t_R
 foreach entry $sram_clocks {
   lassign $entry inst net

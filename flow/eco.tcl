@@ -1,12 +1,7 @@
 # MPATX repair on the routed database
-#
-# The route stage repairs at global-route parasitics. On the extracted
-# routed layout, sign-off still found scan-enable pins beside the SRAMs
-# 177 ps against the 160 ps slew limit, and a scan_in port path 3.6 ps
-# short of setup. This stage extracts the routed database, repairs what
-# misses in the functional mode (which holds every path of the BIST and
-# capture modes but the scan outputs), and routes the changed nets again.
 
+# Load the routed database in the functional mode, which holds every path
+# of the BIST and capture modes but the scan outputs
 set library_corners {slow fast}
 source flow/setup.tcl
 set out_dir $::env(STAGE_DIR)
@@ -35,11 +30,11 @@ read_extracted $out_dir
 puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 report_check_types -max_slew -violators
 
-# Repairs. The scan_en tree is held constant by case analysis, so its slew
-# is seen only with the case lifted, as flow/setup.tcl does for its build.
-# The design repair keeps 15% of each slew limit in hand: on the layout of
-# 13eb2a7 this extraction found one slew miss where sign-off found three,
-# the worst 15% over.
+# Repair what only the extracted wires show. The functional mode holds
+# scan_en at 0 by case analysis, so the case is lifted for the design
+# repair, as repair_scan_enable does. The repair keeps 15% of each slew
+# limit in hand, because this extraction found fewer slew misses than
+# sign-off did, the worst of them 15% over the limit (r06).
 set before [instance_names]
 global_route -start_incremental
 
@@ -49,9 +44,8 @@ repair_design -case_ports -slew_margin 15
 read_sdc constraints/mpatx_func.sdc
 set_propagated_clock [all_clocks]
 puts "scan_en: [protect_scan_enable 1] buffers and inverters kept"
-# On routed wires the setup repair changes only the cells of failing paths.
-# Left to size all cells together, it resized 14,876 cells and rerouted
-# 4,570 nets, and lost 26 ps.
+# Repair setup on the cells of failing paths alone. Sizing every cell on
+# routed wires reroutes thousands of nets, and lost setup in r08.
 repair_timing -setup -setup_margin 2 -few_cells
 set before_hold [instance_names]
 repair_timing -hold -hold_margin 2
@@ -69,8 +63,8 @@ puts "eco: round 1, setup [format %.1f [sta::worst_slack -max]] ps, hold [format
 
 # Further rounds on the failing paths alone while the routed setup stays
 # under 4 ps, which leaves room for sign-off's own extraction (2.3 ps less
-# in r07). The hold buffers of the first round and their rerouted nets took
-# one layout from +9.0 ps to -0.3 ps and another from +0.3 ps to -12.2 ps.
+# in r07). The hold buffers of the first round and their rerouted nets can
+# take setup below zero (r08).
 set round 1
 while {[sta::worst_slack -max] < 4.0 && $round < 4} {
   incr round

@@ -202,8 +202,6 @@ foreach inst [concat {*}$slots] {
 
 # Keep the placer off the inner corner of the L, where the wires between
 # the two arms turn and the router overflowed with the corner full of cells.
-# At 6 um the clock leaves of the cells beside it still overflowed the
-# corner gcell by one track.
 set corner_keepout 10.0
 set keepout [expr {round($corner_keepout * $dbu)}]
 set corner_x [expr {round($arm_width * $dbu)}]

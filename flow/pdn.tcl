@@ -11,14 +11,10 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. The rails and the M5 to M7 straps carry the shifter's density:
-# about 2.5 W/mm2 at 0.63 V, 4 uA/um2. The project's own estimate of the
-# workload drop on the main-line layout put most of it in the M1 and M2
-# rails between their via stacks to M5, and M5 straps at 2.7 um for each
-# net took that estimate from 2.33% to 0.96% (VDD) and from 2.59% to 1.29%
-# (VSS); but no layout with them closed setup before detailed routing in
-# six builds (runs r05 and r06), so the straps stay at 5.4 um and the drop
-# is open.
+# Core grid. The rails and the M5 to M7 straps carry the shifter's density,
+# about 2.5 W/mm2 at 0.63 V. M5 stays at a 5.4 um pitch for each net,
+# because no layout with half that pitch closed setup before detailed
+# routing (runs r05 and r06).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins -extend_to_boundary
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins -extend_to_boundary
@@ -141,17 +137,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
 # Bump mesh on M8 and M9. Each rail has its own 50 um lattice, VSS half a
-# pitch from VDD in x and y, and each bump feeds five 1.6 um straps under its
-# 16 um pad, in both directions. The lattice starts a quarter pitch in, which
-# brings VSS straps near the west and south edges, and scripts/bump_sources.py
-# must use the same lattice.
+# pitch from VDD in x and y, and each bump's 16 um pad feeds three 1.6 um
+# straps in both directions, at its centre and 7.2 um to either side. The
+# grid generator drops a strap that stands 2.0 um or less from a strap of
+# its own net on the layer, so no more than three fit under a pad. The
+# lattice starts a quarter pitch in, which brings VSS straps near the west
+# and south edges, and scripts/bump_sources.py must use the same lattice.
 set bump_pitch 50.0
-set pad 16.0
 set strap 1.6
-set strap_step [expr {($pad - $strap) / 4}]
+set strap_step 7.2
 foreach {net first} {VDD 12.5 VSS 37.5} {
-  for {set index 0} {$index < 5} {incr index} {
-    set offset [expr {$first - $pad / 2 + $strap / 2 + $index * $strap_step}]
+  foreach index {-1 0 1} {
+    set offset [expr {$first + $index * $strap_step}]
     add_pdn_stripe -grid core -layer M8 -width $strap -pitch $bump_pitch -offset $offset -nets $net
     add_pdn_stripe -grid core -layer M9 -width $strap -pitch $bump_pitch -offset $offset -nets $net
   }

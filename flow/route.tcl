@@ -17,9 +17,9 @@ unset_dont_use [get_lib_cells */HB*]
 # Signals and clocks stop at M7; M8 and M9 carry only the power mesh
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Leave a little room on M2 for pin access. The layers are used to
-# a quarter at most, and the overflow lay at the inner corner and beside
-# the context banks, where larger margins left too few tracks.
+# Leave a little room on M2 for pin access. The overflow lay at the inner
+# corner and beside the context banks, where larger margins left too few
+# tracks.
 set_global_routing_layer_adjustment M2 0.1
 set_global_routing_layer_adjustment M3-M7 0.0
 
@@ -77,9 +77,7 @@ proc marker_count {report} {
 }
 # Route every net, and where overflow remains, again with more rip-up
 # passes, and last with the M2 tracks held back for pin access given up.
-# With the M5 straps at 2.7 um, cells under the bottom edge of the fourth
-# context bank left one or two gcell edges one track over after 300 passes,
-# and an M2 margin of 0.05 still left one. Returns the overflow.
+# Returns the overflow.
 proc full_route {report} {
   set overflow 1
   foreach {passes m2} {100 0.1 300 0.1 100 0.0} {
@@ -129,8 +127,8 @@ write_new_instances $before $out_dir/hold_inserted_shift.txt {^hold\d+$}
 detailed_placement
 
 # Win back the setup that the hold buffers and their legalization took, on
-# the cells of the failing paths alone. After 3,249 hold buffers one layout
-# went from +15.2 ps to -39.2 ps at an SRAM's write data.
+# the cells of the failing paths alone. Without this repair the hold
+# buffers took setup below the detailed-route gate in r08.
 estimate_parasitics -global_routing
 repair_timing -setup -few_cells
 detailed_placement

@@ -143,7 +143,7 @@ proc scan_pin_center {name} {
 # that a miss is measured and reported rather than found empty.
 # A last flop drives a single load besides the scan output gate. Where its
 # output fans out further, the repair puts the gate behind that net's
-# buffers, which cost about 100 ps of the output budget at placement.
+# buffers, which take much of the output budget.
 set scan_end_limit_um 30.0
 set scan_end_search [expr {round(3 * $scan_end_limit_um * $scan_dbu)}]
 set scan_second_flops [dict values $scan_second_of]

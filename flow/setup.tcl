@@ -193,10 +193,11 @@ proc protect_scan_enable {value} {
   return [llength $cells]
 }
 
-# Buffer scan_en for slew. Its case analysis holds the net constant, so no
-# repair sees a slew on it and the timing repair rebuilds its tree from weak
-# inverters. The case is lifted in the functional mode for this repair
-# alone, and the tree is then kept from later repairs.
+# Buffer scan_en for slew. Outside shift its case analysis holds the net
+# constant, so no repair sees a slew on it and the timing repair rebuilds
+# its tree from weak inverters. The case is lifted in the functional mode
+# for this repair alone, and the tree is then kept from later repairs. Only
+# the shift-mode hold repairs open it again.
 proc repair_scan_enable {} {
   protect_scan_enable 0
   set_mode func

@@ -27,7 +27,7 @@ ci-sources:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci
 	@echo "ci-sources: signoff --only $(CI_CHECKS)" >> $(CI_PASSED)
 
-# The flow at full size through detailed routing, its own gate and the equivalence proof
+# The whole flow at full size, its own gate and the equivalence proof
 ci-flow:
 	@echo "ci: flow through detailed routing"
 	$(MAKE) final
@@ -56,7 +56,7 @@ signoff-own: ci-own shift-ir
 # Static IR drop in scan shift at 25% toggle, and its one-corner bad case
 shift-ir: $$(FINAL_DIR)/mpatx.def
 	@echo "shift-ir: scan shift at 250 MHz, 25% toggle"
-	IR_MODE=shift IR_DEF=$(FINAL_DIR)/mpatx.def IR_OUT=$(BUILD)/shift_ir openroad -exit -no_splash -threads $(THREADS) scripts/shift_ir.tcl
+	IR_MODE=shift IR_DEF=$(FINAL_DIR)/mpatx.def IR_OUT=$(BUILD)/shift_ir $(call run_layout,scripts/shift_ir.tcl) 2>&1 | tee $(BUILD)/shift_ir.log
 	@echo "shift-ir: bad case fed from one corner, expected to fail"
-	@if IR_MODE=shift IR_DEF=$(FINAL_DIR)/mpatx.def IR_BUMPS=tests/cases/ir_one_corner.bumps.toml IR_OUT=$(BUILD)/shift_ir_bad openroad -exit -no_splash -threads $(THREADS) scripts/shift_ir.tcl > $(BUILD)/shift_ir_bad.log 2>&1; then \
+	@if IR_MODE=shift IR_DEF=$(FINAL_DIR)/mpatx.def IR_BUMPS=tests/cases/ir_one_corner.bumps.toml IR_OUT=$(BUILD)/shift_ir_bad $(call run_layout,scripts/shift_ir.tcl) > $(BUILD)/shift_ir_bad.log 2>&1; then \
 	  echo "shift-ir: the bad case passed"; exit 1; fi

@@ -1,8 +1,4 @@
-"""GDS stream of the final layout
-
-The kit has no layout for the SRAM macro, so its cell is left empty, as
-a black box that sign-off takes as its LEF pins; every other cell takes the kit's layout.
-"""
+"""GDS stream of the final layout"""
 
 import sys
 

@@ -53,7 +53,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches keep scan shift correct where a chain passes between clock branches or between clk and tck"
 
-# Reverse handshake budgets, set by the specification (Port timing)
+# Reverse handshake budgets, set by the specification (Budgets, Timing)
 [[timing.port]]
 name = "s_axis_tready"
 modes = ["func", "mbist", "shift", "capture"]
