@@ -1,6 +1,5 @@
-=====================
 MPATX design review
-=====================
+===================
 
 The plan was reviewed against the requirements by working concrete cases through it. Each row
 gives a case that failed, its severity, the change made to the design or the reason for none, and
@@ -98,7 +97,8 @@ R4-1 to R4-5 from the sign-off of the first full layout (run r07) and its closur
        area, for an estimated drop of 6 to 12% against 3%.
      - high
      - The wrappers hold ``ce_in`` and ``we_in`` low and the clock gate closed while ``scan_en`` is
-       1. Each rail has a separate 50 um lattice, and each bump feeds the M9 straps under a 16 um pad.
+       1. Each rail has a separate 50 um lattice, and each bump's 16 um pad feeds three straps of
+       its rail on M8 and three on M9.
      - sign-off ir, shift-mode IR script
    * - DR-12
      - Sizing the L from synthesized cells with the Liberty macro area leaves out the LEF footprint,
@@ -190,7 +190,7 @@ R4-1 to R4-5 from the sign-off of the first full layout (run r07) and its closur
      - high
      - ``OP_SETUP``, ``OP_TEARDOWN`` and ``OP_DISCARD`` also cancel the command in process of their
        connection.
-     - pipeline model (``make model``), no bench case
+     - pipeline model (``make model``), ``+test=retransmit``
    * - R3-6
      - A stall on a full write buffer comes too late, because write-backs already in the pipeline
        still arrive.
@@ -217,16 +217,16 @@ R4-1 to R4-5 from the sign-off of the first full layout (run r07) and its closur
        ``scan_en`` at the falling edge one shift period later (a multicycle path with its
        reason in the constraints), which the scan protocol of the TAP and BIST programming note
        requires.
-     - sign-off ``slack`` in shift (run r08)
+     - sign-off ``slack`` in shift (run r10)
    * - R4-2
      - 30 ports met logic with no buffer (``m_axis_tready``, ``m_axis_tvalid``, four
        ``s_axis_tdata`` bits, the 24 gated ``scan_out``), since the timing repair took out the
        buffers that placement had put on them.
      - medium
      - Every signal port gets a buffer of its own at its pin after placement, which the repairs
-       keep. No RTL change was needed: the tightest of those paths had 29 ps
-       (``m_axis_tready``) to 160 ps of slack in run r07.
-     - sign-off ``electrical`` (run r08)
+       keep. No RTL change was needed: those paths had 29 ps (``m_axis_tready``) to 161 ps of
+       slack in run r07.
+     - sign-off ``electrical`` (run r10)
    * - R4-3
      - Every static drop over 2.4% lay at clock buffers in the three SRAM channels: the rows
        there end 1.08 um short of the macros, and the regular M5 straps that fall in those
@@ -234,7 +234,7 @@ R4-1 to R4-5 from the sign-off of the first full layout (run r07) and its closur
      - high
      - Each channel has M5 straps of both nets until no rail point lies more than 2 um from
        its own net.
-     - sign-off ``ir`` (run r08)
+     - sign-off ``ir`` (run r10)
    * - R4-4
      - Four input-stage registers sat on a late leaf of the tree, 33.0 ps from the mean clock
        arrival against the flow's 32 ps.
