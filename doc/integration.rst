@@ -1,6 +1,5 @@
-==========================
 MPATX integration notes
-==========================
+=======================
 
 MPATX is the MPA transmit framer of the NIC, a hard block in ASAP7 that runs at 1.5625 GHz. The
 NIC carries two instances, one per 400GbE port. Each one sits between the port's RDMA engine,
@@ -340,15 +339,16 @@ may use what is left for the package and the bumps, rail by rail.
      - 0.77%
    * - VDD, scan shift at 25% toggle
      - 3%
-     - 0.17%, project's own estimate (``make shift-ir``)
-     - 2.83%
+     - 0.18%, project's own estimate (``make shift-ir``)
+     - 2.82%
    * - VSS, scan shift at 25% toggle
      - 3%
-     - 0.24%, project's own estimate (``make shift-ir``)
-     - 2.76%
+     - 0.26%, project's own estimate (``make shift-ir``)
+     - 2.74%
 
 The workload rows come from sign-off ``ir`` of r09, which passed on both rails, and the scan shift
-rows from ``make shift-ir`` in the same build, at 14.0 mW.
+rows from ``make shift-ir`` on the same layout in the 1.0.1 build (run r11), at 13.9 mW, with the
+layout tool's power and drop analysis.
 
 
 Placing the two instances
@@ -495,7 +495,8 @@ coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, m
 routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
 exceptions and goals. Frozen, antenna, rebuilt, levels, faults and record had nothing to judge
 (record because the run wrote the recorded figures). Nothing is listed as open in
-``signoff/pending``.
+``signoff/pending``. The release run on commit 6efaf78 (``signoff run --release``) then passed 29
+checks on the same build, ``record`` among them, and every figure equals r10's.
 
 r09 had passed 26 of these on the same layout and failed two. ``crossings`` passed 13 of 14
 items, because the static entry for the TAP's BIST control (``u_tap.control``) named capture

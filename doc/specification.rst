@@ -1,6 +1,5 @@
-=====================
 MPATX specification
-=====================
+===================
 
 MPATX is the MPA transmit framer of the NIC. You give it DDP segments on a 256-bit AXI4-Stream,
 and it sends each one to the TCP offload engine as an MPA FPDU on a second 256-bit AXI4-Stream.
@@ -259,7 +258,7 @@ Units and pipeline
 A segment's first beat accepted in cycle 0 gives its first output beat in cycle 16 at
 ``INSERT_SLOTS = 4`` on an idle block: input stage 1, context banks 3, datapath input FIFO and
 planner 2, payload realignment 1, insertion stages 4, CRC engine 4 and output stage 1. The limit
-is 16 cycles at four slots, and the ``+test=workload`` run measures 16 (``FIGURE
+is 16 cycles at four slots, and in run r10 the ``+test=workload`` run measures 16 (``FIGURE
 latency_cycles``). Each insertion slot adds one cycle, so 2, 3 and 5 slots give 14, 15 and 17
 cycles.
 
@@ -311,8 +310,8 @@ costs a cycle.
 The input is accepted at the rate that the output allows. A segment whose FPDU has more beats
 than the segment itself holds the input for the difference. One-beat segments of up to 26 bytes
 at phases that add no marker give one-beat FPDUs, which is the minimum-FPDU traffic of the power
-budget. The ``+test=workload`` run sends 2,400 such segments on random connections and measures
-400.0 Gb/s (``FIGURE throughput_gbps``), with 2,400 output beats in 2,400 cycles.
+budget. The ``+test=workload`` run sends 2,400 such segments on random connections, and in run r10
+it measures 400.0 Gb/s (``FIGURE throughput_gbps``), with 2,400 output beats in 2,400 cycles.
 
 Write-buffer contention
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +333,7 @@ average. The buffer model ``model/write_buffer_sim.py``, under full-rate one-bea
 random connection IDs, held the input in 0.02% of 400,000 cycles with 10 entries, in 0.002% with
 12, and never with 14 or 16, where at most 11 entries were in use, so the buffer has 16. The
 ``+test=workload`` run, on random connections, shows no input stall (2,400 beats in 2,400
-cycles).
+cycles, run r10).
 
 Buffers and queues
 ~~~~~~~~~~~~~~~~~~
@@ -536,14 +535,14 @@ reset synchronizer has no reset of its own, so it is scanned like the rest. Scan
 floorplan, and 24 chains are stitched in placement order after global placement. Chain lengths
 stay within 2% of each other and at 1,000 flops at most, so the design can hold up to 24,000 scan
 flops, and one load at 250 MHz takes at most 4 us. The floorplan check in CI holds the chains to
-these limits. The flop count is filled in from the record of the first synthesis in ``runs/``, and
-the chain lengths from the scan stitch.
+these limits. The release layout has 24 chains of 994 to 995 flops (0.10% apart) and 220 lockup
+latches, so a load takes 995 shift cycles, 3.98 us (run r10).
 
 A lockup latch goes wherever a chain passes between ``clk`` and ``tck`` flops or between
 clock-gate branches. The stages of each synchronizer are stitched one after the other, and no
 lockup latch, domain change or chain end follows a first stage. In shift both clocks come from
 the same 250 MHz tester clock in phase, so the hops between them are timed. The scan shift
-simulation runs through all chains on the final netlist.
+simulation runs through all chains on the final netlist, and all 24 pass (run r10).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -601,16 +600,16 @@ The L's area is ``9u^2``, and ``u`` follows from the placed content at 57% utili
 ``A_cells`` is the cell area after the scan-flop swap. The estimate of 10,800 um2 for cells
 and taps gives 43,590 um2 for the L and ``u`` of about 69.6 um. The box is then about 278.4 um by
 208.8 um, the western arm 139.2 um wide and the southern arm 104.4 um high. These are estimates,
-and they are replaced by the figure of the first placement. The project's scripts compute
-utilization over the L.
+and the floorplan script replaces them with the figures of the synthesized netlist. The
+project's scripts compute utilization over the L.
 
 At the RTL freeze the floorplan script takes the synthesized cell area (10,685 um2), the
 scan-flop growth (1,741 um2) and 6,743 taps (197 um2), and gives ``u = 72.36 um`` on the
 placement grid. The L then has the vertices (0, 0), (289.44, 0), (289.44, 108.54),
-(144.72, 108.54), (144.72, 217.08) and (0, 217.08) in um, a core of 47,124 um2 and 56.6% utilization
-at the floorplan, with strips of 23.8 um (south) and 23.7 um (north). These figures come from the
-main-line build of the frozen RTL (``build/mpatx/floorplan/floorplan.txt``). The sign-off figure counts the box, which reads about 43% when the L is
-at 57%.
+(144.72, 108.54), (144.72, 217.08) and (0, 217.08) in um, a core of 47,124 um2 and 56.6%
+utilization at the floorplan. These figures come from the release build (run r10,
+``build/mpatx/floorplan/floorplan.txt``), and placement takes the utilization to 59.64% (run
+r09). The sign-off figure counts the box, which reads about 43% when the L is at 57%.
 
 Macros
 ~~~~~~
@@ -620,11 +619,12 @@ lie on its west edge, so the west macro of each pair is mirrored (MY) and the tw
 shared channel of 12 um. The rows lie between a strip along the south edge and a strip along the
 north edge, each at least 14 um high, because rows shorter than that beside a macro get no tap
 cells. The two lower rows end at the height of the southern arm. The four context banks take the
-east end of the second row, next to the corner where the planner sits, with their pins facing
-it. The snapshot banks take the first row, the west pair of the second row and the two west pairs
+two east pairs of the second row, nearest the corner where the southern arm leaves the western
+arm. The snapshot banks take the first row, the west pair of the second row and the two west pairs
 of the upper rows, and the east pair of each upper row stays free for logic beside the corner.
 
-The floorplan script checks the stack once ``u`` is known.
+The floorplan script checks the stack once ``u`` is known. The last column gives what it reports
+for the release (run r10).
 
 .. list-table::
    :header-rows: 1
@@ -632,16 +632,16 @@ The floorplan script checks the stack once ``u`` is known.
 
    * - Check
      - Holds for
-     - At ``u = 69.6 um``
+     - At ``u = 72.36 um``
    * - Width, ``2u >= 6 x 16.72 + 3 x 12 = 136.3 um``
      - ``u >= 68.2 um``
-     - 2.9 um spare
+     - 8.4 um spare
    * - South strip, ``1.5u - 2 x 42 um >= 14 um`` (rounded down to the 2.16 um row pitch)
      - ``u >= 65.3 um``
-     - 19.4 um
+     - 23.76 um
    * - North strip, ``3u - 4 x 42 um - south strip >= 14 um``
      - about ``u >= 65.3 um``
-     - 21.4 um
+     - 23.70 um
 
 The width check binds first. Placed content below about 9,790 um2 of cells and taps would give
 ``u`` under 68.2 um, and the script then stops with an error.
@@ -649,12 +649,12 @@ The width check binds first. Placed content below about 9,790 um2 of cells and t
 Placement of the logic
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The input stage lies in the south strip beside the segment input pins. The context update and the
-planner sit where the southern arm leaves the western arm, so the context read path turns the
-corner from the macro rows. The shifter stages and the CRC engine run east through the southern
-arm in that order, each shifter stage in a band of its own under a placement guide, and the output
-stage sits at the east edge. The TAP, the BIST controller and the scan ports sit in the north
-strip.
+Placement is timing-driven, and only the SRAM wrappers are held by regions. The registers and
+clock gates of each wrapper, and the logic that feeds only them, are kept in the channel beside its
+macro's pin edge, which the two macros of a pair share. A region ends 2.7 um (ten rows) short of
+each end of its macro, which leaves the gaps between the macro rows to the buffers of the buses
+that run to all the wrappers. The other units have no guide, and the placer sets them by their
+connections to the pins, the macros and each other.
 
 Pins
 ~~~~
@@ -666,11 +666,11 @@ Pins
    * - Ports
      - Edge
      - Pins
-     - Edge length at the estimate
+     - Edge length
    * - Segment input, ``s_axis_*``
      - west, southern part
      - 337
-     - 208.8 um (whole west edge)
+     - 217.08 um (whole west edge)
    * - Retransmit command, ``rtx_*``
      - west, northern part
      - 30
@@ -682,48 +682,149 @@ Pins
    * - FPDU output, ``m_axis_*``
      - east edge of the southern arm
      - 321
-     - 104.4 um
+     - 108.54 um
    * - Scan and TAP
      - north edge of the western arm
      - 55
-     - 139.2 um
+     - 144.72 um
 
 The two edges that face the NE quarter carry no pins.
 
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7. M8 and M9 carry only the power mesh. Each rail has a separate bump lattice
-at a 50 um pitch, and the VSS lattice is offset from the VDD lattice by half a pitch in x and in y.
-Each bump feeds the M9 straps under its pad, taken as 16 um across. At the estimate the L holds
-about 17 bumps of each rail. Bumps that fall on the NE quarter belong to the FIFO macros. The grid
-below M8 is sized for the current density of the shifter: M7 straps at 10.8 um, and M6 and M5 straps
-at 5.4 um for each net, carry the current from the bump straps down to the M1 and M2 rails. Most of
-the drop lies in those rails, next to cells that draw much current, such as the clock tree's leaf
-buffers, so the M5 pitch sets the drop more than any layer above it. The workload drop is over its
-limit (2.60% on VDD and 3.30% on VSS against 2.4% in run r05). M5 straps at 2.7 um took the
-project's own estimate below 1.3% on both rails, but none of six layouts with them closed setup
-before detailed routing (run r06), so the drop is an open item.
+Signals route on M1 to M7, and M8 and M9 carry only the power mesh. Each rail has its own lattice
+of bumps at a 50 um pitch. VDD pads are centred at (12.5 + 50i, 12.5 + 50j) um from the southwest
+corner, and the VSS lattice is offset from the VDD lattice by half a pitch in x and in y. A bump
+pad is taken as 16 um across, and it feeds three 1.6 um straps of its rail on M8 and three on M9,
+7.2 um apart, one at the pad's centre and one 7.2 um to each side of it. The L holds 21 VDD and
+18 VSS bumps (final DEF of run r09). Bumps that fall on the NE quarter belong to the FIFO macros.
+The pads that reach past the outline and the bump phase of each orientation are given in the MPATX
+integration notes.
+
+Below M8 the grid is sized for the current density of the shifter, about 2.5 W/mm2 at 0.63 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - row
+     - rails along the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - straps of each net, VDD and VSS 2.7 um apart, plus the channel straps below. They also
+       cross the SRAMs' M4 supply bars and connect the macros.
+   * - M6
+     - 0.288
+     - 5.4
+     - straps of each net
+   * - M7
+     - 0.544
+     - 10.8
+     - straps of each net
+   * - M8, M9
+     - 1.6
+     - 50
+     - three straps of each rail under each bump pad
+
+Most of the drop lies in the M1 and M2 rails between their via stacks to M5, next to cells that
+draw much current, such as the clock tree's buffers. The M5 straps therefore set the drop more
+than any layer above them.
+
+The three 12 um channels between the SRAM columns need straps of their own. The rows in a channel
+end 1.08 um short of the macros, where the tap cells' halo stops them, so a strap of the regular
+pitch that falls in that strip meets no rail. A channel row can then be left with a single via
+stack of one net, which feeds about 4 um of M2 rail. The clock buffers placed in the channels draw
+their current through those stacks, and with the regular grid alone every point over the limit
+lay at such a buffer (run r07). The power-grid stage therefore adds M5 straps of both nets over the rows of
+each channel until no point of a rail lies more than 2 um from a strap of its own net. A channel
+strap is kept 0.6 um from every other M5 strap and 0.25 um from the M5 pins of the north edge,
+which cross the tops of the channels. The analysis is in the run record *r08: port buffers,
+channel straps, scan_en timing and skew*. The regular M5 pitch stays at 5.4 um, for the reason
+given in the run record *r06: the denser M5 grid, port buffers and the routed repair*.
+
+The release meets the limits of IR drop (see Budgets) on both rails. The workload figures rest on
+the typical-only SRAM views, with 2.5 mW counted on each SRAM and a workload power of 126.8 mW
+(run r10), so they are estimates. The worst points of both rails are at clock buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 40 24
+
+   * - Case
+     - Limit
+     - Release
+     - Check
+   * - VDD, workload
+     - 2.4%
+     - 1.42% (9.92 mV at ``clkbuf_7_9__f_clk``), estimate
+     - sign-off ``ir``, run r10
+   * - VSS, workload
+     - 2.4%
+     - 1.63% (11.4 mV at ``clkbuf_leaf_3__025233_``), estimate
+     - sign-off ``ir``, run r10
+   * - VDD, scan shift at 25% toggle
+     - 3%
+     - 0.18%, the project's own estimate
+     - ``make shift-ir``, run r11
+   * - VSS, scan shift at 25% toggle
+     - 3%
+     - 0.26%, the project's own estimate
+     - ``make shift-ir``, run r11
 
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree is rooted near the centroid of the L's sinks. The SRAM clock pins hang on the
-register tree about 50 ps ahead of their launch flops. That meets the macros' 50 ps input hold by
-clock arrival, at the cost of 50 ps of the several hundred ps of setup slack on their input paths,
-and it gives the read path the same 50 ps. The input and output port registers are held within the
-sign-off port skew by the tree's skew bound of 30 ps alone; the sign-off of the main line (run r05)
-passed its clocks check so. A balance that moved port registers' clock pins after the tree was tried
-and dropped: it left setup 72.5 ps short at global route, worst at the SRAM write-data inputs,
-whose macro clocks had been hung on the tree before the move. The HB delay cells are freed for the hold repair that remains.
+The ``clk`` tree is built from ``BUFx12f`` cells with a skew bound of 30 ps and is rooted near the
+centroid of the L's sinks. Clock wires longer than 120 um are buffered, to keep the trunk from the
+``clk`` pin within the slew limit. The ``tck`` tree is delayed at its root until the mean latency
+of its registers meets that of ``clk``. In shift both clocks come from one tester clock, and the
+scan hops between them would otherwise need long chains of hold buffers.
 
-Sign-off wants a buffer or an inverter between each port that switches and the logic behind it. The
-timing repair takes such buffers out of the tightest port paths: on the main-line layout (run r05)
-30 ports met logic directly, ``m_axis_tready``, ``m_axis_tvalid``, some ``s_axis_tdata`` bits and
-the gated scan outputs among them. Buffers put back and kept from the repairs cost those paths more
-than their budgets hold: on layouts with the M5 straps at 2.7 um, kept from the placement on, setup
-ended 41.6 ps short at global route; put back after the route stage's repairs, 62.6 ps short
-(run r06). The item is open in ``signoff/pending``.
+The SRAM clock pins hang on the register tree about 50 ps ahead of the mean arrival at the
+registers that launch their inputs, at the corner where the lead is least. That meets the
+macros' 50 ps input hold by clock arrival, at the cost of 50 ps of the several hundred ps of setup
+slack on their input paths, and it gives the read path the same 50 ps. Each macro's clock gate is
+an ``ICGx4``, because the wrapper's ``ICGx1`` cannot drive the 25 fF clock pin within the slew
+limit, and ``BUFx2`` delay cells ahead of the gate take up any lead beyond 50 ps. The HB delay
+cells are freed for the hold repair that remains.
+
+Sign-off holds the port registers of ``clk`` within 32 ps (5% of the period) of their mean clock
+arrival. The skew bound alone does not keep them within the flow's own measure of that limit,
+because routing moves arrivals by up to 9 ps after the tree stage has estimated them. Once the tree
+is built, a port register whose clock arrives more than 20 ps from the mean at either corner is
+therefore moved to a leaf of the same tree or gated branch, within 40 um, whose registers arrive
+nearer the mean. A leaf takes no more than 32 registers, and a register behind a clock gate stays on
+its gated branch, so no move changes its function. On the release layout the flow's own measure
+reads 23.0 ps at the slow corner and 16.9 ps at the fast corner, and sign-off ``clocks`` passes 32
+of 32 items (run r10).
+
+Sign-off wants a buffer or an inverter between each port that switches and the logic behind it.
+After placement, each signal port other than ``clk`` and ``tck`` gets a ``BUFx4f_ASAP7_75t_L`` of
+its own beside its pin, and the buffer is marked so that no repair removes or resizes it. The
+release layout has 711 of them (run r09). The 32 ``s_axis_tkeep`` inputs reach no cell, because
+the byte count comes from ``tuser``, so they have none. The buffers take about 83 um2, 0.6% of the
+cell area, and add one buffer delay to every port path. The tightest setup paths of the release
+are port paths through them, ``rtx_slot[0]`` at +10.6 ps and ``m_axis_tready`` into the output
+stage's skid clock gates at +10.7 ps, at the slow corner (run r10). Sign-off ``electrical`` finds
+no port that meets logic directly and passes 37 of 37 items (run r10).
+
+``scan_en`` is held at 0 by case analysis in func, mbist and capture. In shift it is timed from its
+50% budget to every SE pin and clock-gate test enable, which checks that it settles before the
+capture pulses. Its tree is built for slew after the placement's timing repair and is kept from
+later repairs, except the shift-mode hold repairs, which may add delay inside it. The TDO register,
+the only falling-edge register on a chain, takes a change of ``scan_en`` one shift period later, as
+the scan protocol of the MPATX TAP and BIST programming note requires (a multicycle path with its
+reason in the constraints). On the release layout ``scan_en`` reaches its last SE pin 1,080 ps after
+it changes at the port, with +766 ps of setup slack at the slow corner (run r09). The shift mode has
++643.6 ps of setup slack at the slow corner and +8.7 ps of hold slack at the fast corner (run r10).
 
 
 Budgets
@@ -813,14 +914,20 @@ must carry a buffer tree to those enables and the enable mux's setup. The offloa
 so the block has half a period from its launch edge, and the path is a flop and a port buffer.
 At chip level the next TAP captures on the rising edge, half a period after the launch.
 
+Outside shift, ``scan_in`` reaches only the SI pins of the chain heads, which ``scan_en = 0``
+deselects, so its setup check in func, mbist and capture is false and only its hold check stays.
+The equivalence proof of the final netlist holds ``scan_en`` at 0 and shows that no register
+takes ``scan_in`` in those modes.
+
 Hold
 ~~~~
 
 Hold is timed with 8 ps of uncertainty at both corners and in all four modes. Hold buffers must stay
 under 7% of the cell area in each mode, shift included, and the hold-buffer script reports the
 figure per mode after each stage. The 1,480 SRAM input pins alone would take 3 to 5 points of that
-if they were repaired with buffers, so they are met by clock arrival instead. At the estimate of
-10,800 um2, 7% is about 756 um2. The figures are filled in from the hold-buffer script's runs.
+if they were repaired with buffers, so they are met by clock arrival instead. The release layout
+has 3,886 hold buffers from all modes together, 1.58% of its 14,781 um2 of cell area (run r10,
+``make metrics``).
 
 IR drop
 ~~~~~~~
@@ -830,8 +937,8 @@ minimum-FPDU traffic, with 2.5 mW for each active SRAM. Static drop scales with 
 workload's power the limit is 3% / 1.25 = 2.4% (15.1 mV), which is what sign-off ``ir``
 checks. In scan shift at 25% toggle the limit is 3%, checked by the shift-mode IR script, and the
 SRAMs are idle there because the wrappers hold them. The drop is counted from the bumps. What the
-package and the chip's bumps lose is the chip's share. The figures are filled in from sign-off
-``ir`` and the shift-mode IR script.
+package and the chip's bumps lose is the chip's share. The release figures are given in Power
+grid.
 
 Cells and thresholds
 ~~~~~~~~~~~~~~~~~~~~
@@ -839,5 +946,6 @@ Cells and thresholds
 The design is planned at about 80,000 placed cells. The sign-off ceiling is twice that, but one
 sign-off level on this machine holds about 110,000 synthesized cells. If synthesis at four slots
 gives more, ``INSERT_SLOTS`` comes down, below its range if need be. SLVT cells must be at most
-28% of all cells. The synthesized and placed counts and the SLVT share are filled in from the
-record of the first synthesis in ``runs/`` and from the placement runs.
+28% of all cells. Synthesis at four slots gives 59,904 cells, so ``INSERT_SLOTS`` stays at 4. The
+release layout has 77,762 placed cells and 83,441 after routing and repair, with 14,781 um2 of
+cell area, and 8.21% of its cells are SLVT (run r10).

@@ -1,13 +1,14 @@
-===========================================
 r09: release 1.0, clean build and sign-off
-===========================================
+==========================================
 
 ``make signoff`` ran in a fresh clone of commit 0caf5eb at eight threads: it built every stage
 from an empty folder, ran the project's own checks and the shift-mode drop script, and then the
-whole sign-off (``signoff run signoff/mpatx.toml -j 8``). The release commit keeps that commit's
-RTL (7cf22e2), flow and constraints; later commits change only documents and records. Paths
-through an SRAM and the workload's power rest on the typical-only SRAM views with 2.5 mW on each
-SRAM, so those figures are estimates.
+whole sign-off (``signoff run signoff/mpatx.toml -j 8``). Release 1.0 is commit 6efaf78, which
+keeps that commit's RTL (7cf22e2), flow and constraints. The commits between them change the
+sign-off configuration's crossing entry (c836df6), ``make signoff`` so that it records
+(fbfcace), the bench's reset pulses, the flow gate's constraint check and the open items
+(cf7af92), and documents and records. Paths through an SRAM and the workload's power rest on the
+typical-only SRAM views with 2.5 mW on each SRAM, so those figures are estimates.
 
 Flow
 ----
@@ -392,8 +393,8 @@ The bench now catches two of r07's four survivors: the response queue's second F
 ``nonempty_next`` stuck at 0 (``+test=config``: a refusal held among single drop responses
 waits while 16 drops leave) and the record buffer's ``merge`` reset with bit 1 inverted
 (``+test=retransmit``: a lost held write leaves an old record that a command refuses). Each was
-applied by hand to a copy of the RTL and failed its run, in Poppy and in Verilator, while the
-RTL passed every run.
+applied by hand to a copy of the RTL and failed its run, in the simulator and in Verilator,
+while the RTL passed every run.
 
 Two cannot be seen at the ports, by these arguments:
 

@@ -1,4 +1,3 @@
-==================================
 r10: sign-off of the release build
 ==================================
 
@@ -225,7 +224,7 @@ final`` found every stage's inputs unchanged, and ``signoff run signoff/mpatx.to
   SIGNOFF PASS mpatx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``record`` compared the run's figures with the ``runs/signoff.csv`` that r10 wrote, and every
-other figure equals r10's. Release 1.0 is tagged ``v1.0`` at 6efaf78.
+other figure equals r10's. Release 1.0 is commit 6efaf78.
 
 Not run
 -------
