@@ -4,10 +4,10 @@ MPATX interface
 
 MPATX takes DDP segments and configuration packets on one AXI4-Stream input, takes retransmit
 commands on a valid/ready port, and sends FPDUs and responses on one AXI4-Stream output. All of
-these ports are synchronous to ``clk``. This document gives what you see at the ports, the formats
-of the packets and registers, and the outcome wherever two requests meet on one connection, record
-or resource. How the FPDU is built from a segment is given in the MPATX specification, section
-Framing, and the reference model follows it.
+these ports are synchronous to ``clk``. This document describes release 1.1 and gives what you see
+at the ports, the formats of the packets and registers, and the outcome wherever two requests meet
+on one connection, record or resource. How the FPDU is built from a segment is given in the MPATX
+specification, section Framing, and the reference model follows it.
 
 
 Ports
@@ -287,6 +287,11 @@ A segment is accepted when its first beat is. Its FPDU, if it has one, leaves af
 all segments accepted before it. ``oversize`` means ``T0 + 4*ceil(T0/508) > MSS``, with ``T0`` as
 in the MPATX specification, section Framing.
 
+New and resent segments alike are judged on the connection's ``enable`` and on
+``CONTROL.tx_enable`` in the order of the segment input. A segment sees the values left by every
+packet accepted before it and by none accepted after it, whatever the number of cycles between
+them. Transmission is enabled for a segment when both are 1.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 24 34 20
@@ -311,21 +316,34 @@ in the MPATX specification, section Framing.
      - as above with ``ST_OVERSIZE``
      - ``DROP_COUNT``
    * - resent (``rtx = 1``)
-     - a queued entry equal on ``{conn, slot, tag}`` and ``L`` (see Where requests meet for a
-       resend close to its command)
+     - ``enable = 1``, ``CONTROL.tx_enable = 1``, a queued entry equal on ``{conn, slot, tag}``
+       and ``L`` (see Where requests meet for a resend close to its command)
      - FPDU framed at the entry's ``S`` with the entry's slot and tag and ``rtx = 1``. The entry is
        freed. No context or record is written.
      - ``FPDU_COUNT`` when its last beat leaves
    * - resent
-     - no such entry
+     - ``enable = 1``, ``CONTROL.tx_enable = 1``, no such entry
      - consumed to ``tlast`` and dropped. ``EV_RESEND_UNMATCHED`` with ``ST_NO_RECORD``, whatever
        ``CONTROL.err_rsp_enable`` is.
      - ``DROP_COUNT`` and ``RTX_ERROR_COUNT``
+   * - resent
+     - ``enable = 0`` or ``CONTROL.tx_enable = 0``
+     - consumed to ``tlast`` and dropped. A queued entry that the segment matches is freed.
+       ``EV_SEGMENT_DROPPED`` with ``ST_DISABLED`` if ``CONTROL.err_rsp_enable = 1``.
+     - ``DROP_COUNT``
 
-A resent segment is not checked against ``enable``, ``CONTROL.tx_enable`` or the MSS, since its
-entry was made from a record of a framed FPDU. A resend that matches an entry of a connection torn
-down since its command is therefore framed. You must send the same payload as the first time,
-and the FPDU is then equal to the original byte for byte.
+A segment for which transmission is disabled, by its connection's ``enable`` or by
+``CONTROL.tx_enable``, never leaves as an FPDU, whether it is new or resent, and the block answers
+it with a response at most. FPDUs of segments accepted earlier still leave. A resent segment is
+checked against the enables before it is matched against the queue, and a resend that is dropped
+there is answered as a disabled new segment is, whether or not an entry matched it. It still frees
+the entry that it matches, so a second resend of the same FPDU finds no entry. Once transmission
+is enabled again, you must therefore give the retransmit command again before you resend the
+FPDU.
+
+The MSS is not checked for a resent segment, because its FPDU was framed under the MSS in force at
+the time. You must send the same payload as the first time, and the FPDU is then equal to the
+original byte for byte.
 
 
 Retransmit commands
@@ -354,9 +372,16 @@ newest one is used instead of the SRAM word.
      - ``EV_RTX_REFUSED`` with ``ST_NO_RECORD``
      - ``RTX_ERROR_COUNT``
 
-An entry is freed by the resend that matches it, by ``OP_SETUP``, ``OP_TEARDOWN`` or ``OP_DISCARD``
-of its connection, by a core reset and by the sweep after a BIST run. Nothing else frees it, so an
-entry whose resend does not come holds its place until you discard it.
+An entry is freed by the resend that matches it, whether that resend is framed or dropped with
+``ST_DISABLED``, by ``OP_SETUP``, ``OP_TEARDOWN`` or ``OP_DISCARD`` of its connection, by a core
+reset and by the sweep after a BIST run. Nothing else frees it, so an entry whose resend does not
+come holds its place until you discard it.
+
+A command is not checked against ``enable`` or ``CONTROL.tx_enable``. Records survive
+``OP_TEARDOWN``, so a command accepted after the teardown of its connection still queues an entry
+(a retransmit timer that fires while the connection is being closed does this). The resend that
+follows is dropped with ``ST_DISABLED`` and frees the entry, and no FPDU of the closed connection
+leaves.
 
 Records survive ``OP_SETUP``. You must therefore name in a command only FPDUs of the connection's
 current setup, and send no ``OP_SETUP`` of a connection while a command of that connection waits
@@ -458,8 +483,9 @@ Registers are 32 bits wide and reset by ``rst_n`` only.
    * - 0x01
      - ``VERSION``
      - RO
-     - ``{16'h4D50, 8'h01, INSERT_SLOTS[7:0]}``, 0x4D50_0104 at four slots
-     -
+     - ``{16'h4D50, 8'h02, INSERT_SLOTS[7:0]}``, 0x4D50_0204 at four slots
+     - bits 31:16 part number, bits 15:8 revision (0x02 in release 1.1), bits 7:0
+       ``INSERT_SLOTS``
    * - 0x10
      - ``FPDU_COUNT``
      - RO
@@ -469,13 +495,13 @@ Registers are 32 bits wide and reset by ``rst_n`` only.
      - ``DROP_COUNT``
      - RO
      - 0
-     - segments dropped, new and resent
+     - segments dropped, new and resent, for any status
    * - 0x12
      - ``RTX_ERROR_COUNT``
      - RO
      - 0
-     - refused commands and unmatched resends. A refusal and an unmatched resend in one cycle
-       count two.
+     - refused commands and unmatched resends (``EV_RESEND_UNMATCHED``). A resend dropped with
+       ``ST_DISABLED`` is not counted. A refusal and an unmatched resend in one cycle count two.
    * - 0x13
      - ``STALL_COUNT``
      - RO
@@ -512,7 +538,7 @@ A response is one beat with ``tkeep = 0x0000FFFF``, ``tlast = 1`` and ``m_axis_t
 
 ``m_axis_tuser`` of a response carries the ``conn`` of the request. For ``EV_RTX_REFUSED`` and
 ``EV_RESEND_UNMATCHED`` it also carries the slot and tag of the command or the segment, and
-otherwise slot and tag are 0. ``rtx`` is 0.
+otherwise slot and tag are 0, also for ``EV_SEGMENT_DROPPED`` of a resent segment. ``rtx`` is 0.
 
 .. list-table:: Event codes
    :header-rows: 1
@@ -523,13 +549,14 @@ otherwise slot and tag are 0. ``rtx`` is 0.
      - Sent for
    * - ``EV_SEGMENT_DROPPED``
      - 0x10
-     - a new segment dropped, if ``CONTROL.err_rsp_enable = 1``
+     - a new segment dropped, or a resent segment dropped with ``ST_DISABLED``, if
+       ``CONTROL.err_rsp_enable = 1``
    * - ``EV_RTX_REFUSED``
      - 0x11
      - a retransmit command without a matching record
    * - ``EV_RESEND_UNMATCHED``
      - 0x12
-     - a resent segment without a matching queued entry
+     - a resent segment without a matching queued entry, while transmission is enabled for it
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -546,7 +573,8 @@ otherwise slot and tag are 0. ``rtx`` is 0.
      - unknown opcode
    * - ``ST_DISABLED``
      - 0x02
-     - connection disabled or ``CONTROL.tx_enable = 0`` (checked ahead of oversize)
+     - connection disabled or ``CONTROL.tx_enable = 0``, for a new segment (checked ahead of
+       oversize) or a resent one (checked ahead of the entry match)
    * - ``ST_OVERSIZE``
      - 0x03
      - the segment's FPDU could exceed the MSS
@@ -580,10 +608,12 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
      - It acts after that segment. A setup or teardown is not undone by the segment's write-back.
        ``OP_READ_CONTEXT`` returns the context with all earlier segments and operations applied.
    * - Segment behind a configuration packet of the same connection
-     - The segment sees the operation's result (new ``S``, MSS, tag, slot and enable).
+     - The segment sees the operation's result (new ``S``, MSS, tag, slot and enable). A resent
+       segment sees the new enable.
    * - ``OP_WRITE_REG`` of ``CONTROL`` among segments
-     - Segments accepted before the packet are admitted with the old value, those accepted after
-       it with the new one.
+     - Segments, new and resent, accepted before the packet are judged with the old value, those
+       accepted after it with the new one. A resend accepted after a write of ``tx_enable = 0``
+       is dropped with ``ST_DISABLED`` and frees the entry it matches.
    * - Counter read among traffic
      - Events of packets accepted before the read may be missing from the value if they are still
        inside the block (an FPDU is counted when its last beat leaves). Free.
@@ -596,15 +626,38 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
    * - Resend and its command
      - The resend matches when the command was accepted at least 8 cycles before the resend. A
        resend accepted fewer than 8 cycles after its command, or before it, may match or be
-       unmatched. Free. If it is unmatched, it is answered with ``EV_RESEND_UNMATCHED``, and the
-       entry that the command queues stays until it is matched or freed.
+       unmatched. Free. If it is unmatched, it is answered with ``EV_RESEND_UNMATCHED``, or with
+       ``ST_DISABLED`` while transmission is disabled for it, and the entry that the command
+       queues stays until it is matched or freed.
    * - Two resends of one entry
-     - The first matches and frees the entry, and the second is unmatched.
+     - The first matches and frees the entry, whether it is framed or dropped with
+       ``ST_DISABLED``. The second is dropped with ``ST_DISABLED`` if transmission is disabled
+       for it, and is unmatched (``ST_NO_RECORD``) otherwise.
    * - A command repeated while its entry is queued
      - The entry is reused, so one resend frees it.
    * - Resend and new segments of the same connection
      - They do not interact. The resend is framed at the recorded ``S`` and leaves ``S``,
        ``next_slot`` and ``next_tag`` as they are.
+   * - Resend and ``OP_TEARDOWN`` of its connection
+     - A resend accepted before the teardown is judged with the enable from before it. A resend
+       accepted after it is dropped with ``ST_DISABLED``.
+   * - Resend and ``OP_SETUP`` of its connection
+     - A resend accepted before the setup is judged with the enable from before it. A resend
+       accepted after the setup sees ``enable = 1``, and it can match only an entry that the
+       setup did not free (see the row on configuration packets and commands below).
+   * - Command before ``OP_TEARDOWN`` or in its cycle, resend after the teardown
+     - The teardown frees the entry, or cancels the command if it is still being processed, and
+       the resend is dropped with ``ST_DISABLED``.
+   * - Command after ``OP_TEARDOWN``, resend after both
+     - The command finds the record, which survives the teardown, and queues an entry, unless the
+       teardown frees it under the row on configuration packets and commands below. The resend
+       is dropped with ``ST_DISABLED`` in every case. It frees the entry if the command was
+       accepted at least 8 cycles before the resend. A resend accepted fewer than 8 cycles after
+       the command may free the entry or leave it queued. Free. An entry left queued stays until
+       it is freed as the section Retransmit commands gives.
+   * - Resend of a closed connection before its command
+     - The resend is dropped with ``ST_DISABLED``. The command queues an entry, which stays until
+       it is freed.
    * - ``OP_SETUP``, ``OP_TEARDOWN`` or ``OP_DISCARD`` and a command of the same connection
      - Every entry queued by a command accepted before the packet, or in the same cycle, is freed,
        including the entry of a command still being processed, which then queues nothing. For a
@@ -642,14 +695,28 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
        idle. The output for a packet cut by the start of a run is not specified.
    * - Transfers at the edges of a BIST run
      - ``s_axis_tready`` can be high in the first two cycles with ``bist_active`` high, and
-       ``rtx_ready`` in the first. A segment accepted then is handled after the sweep and dropped
-       with ``ST_DISABLED``. A command accepted then reads its record bank as the run ends, before
-       the sweep, and is refused with ``ST_NO_RECORD`` or ``ST_TAG_MISMATCH``, or gets no response
-       when the word left by the run holds its tag with bit 48 set. ``rtx_ready`` is also high in
-       the first cycle of the sweep after a run, and a command accepted then is refused with
+       ``rtx_ready`` in the first. A segment, new or resent, accepted then is handled after the
+       sweep and dropped with ``ST_DISABLED``. A command accepted then reads its record bank as
+       the run ends, before the sweep, and is refused with ``ST_NO_RECORD`` or
+       ``ST_TAG_MISMATCH``, or gets no response when the word left by the run holds its tag with
+       bit 48 set. ``rtx_ready`` is also high in the first cycle of the sweep after a run, and a
+       command accepted then is refused with
        ``ST_NO_RECORD``.
    * - ``trst_n`` against traffic
      - No effect, unless a BIST run is on, which it aborts.
 
 The TAP instructions are IDCODE, BYPASS, BIST_CTRL and BIST_STATUS. Their registers are laid out in
 the MPATX TAP and BIST programming note.
+
+
+Differences from release 1.0
+----------------------------
+
+Releases 1.0 and 1.0.1 frame a resent segment without looking at ``enable`` or
+``CONTROL.tx_enable``. A resend that matches a queued entry leaves as an FPDU even when its
+connection has been torn down or transmission is disabled. A resend that matches no entry is
+answered with ``EV_RESEND_UNMATCHED`` and ``ST_NO_RECORD`` and counted in ``RTX_ERROR_COUNT``,
+whatever the enables are, and this includes resends after a core reset or a BIST run. ``VERSION``
+reads revision 0x01 (0x4D50_0104 at four slots). Ports, packet formats, the other outcomes and
+all timing are the same in both releases, so you can tell them apart by the revision field of
+``VERSION``.

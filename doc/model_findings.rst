@@ -152,14 +152,65 @@ cycle after the sweep, which must be refused with ST_NO_RECORD. The command
 names connection 3, slot 0 and tag 0, so it names an FPDU sent before the
 reset only when the traffic happened to send one.
 
+Release 1.1
+-----------
+
+Release 1.1 checks a resent segment against its connection's enable and
+CONTROL.tx_enable ahead of the queue match. The models of this release are
+the release 1.0 models with the patch ``eco/murphi.patch``, which adds the
+check, writes of CONTROL.tx_enable to the message model, and the resend's
+context read to the pipeline model. The Murphi models note in
+``model/murphi`` of a patched copy gives their sizes and limits. Both pass
+with every rule in place. The figures are from ``make model`` in a copy of
+the repository with the patch applied (rumur 2025.02.02, 4 threads, on a
+machine shared with layout runs).
+
+======================  ==========  ===========  =====
+Model                   States      Rules fired  Time
+======================  ==========  ===========  =====
+mpatx_messages          19,512,284  88,333,568   100 s
+mpatx_context_pipeline  5,578,340   41,614,048   190 s
+======================  ==========  ===========  =====
+
+Every rule switch of both models, the three new ones included, gave a
+counterexample with ``make model-variant`` in the same copy, except the two
+pipeline switches that gave none in release 1.0 as well (V_READ_WINS at two
+record-buffer entries and V_FORWARD_OLDEST_RECORD). V_READ_WINS with
+``RB_SIZE: 1`` still loses a record write.
+
+**Resends are checked against the enables.** A command accepted after
+OP_TEARDOWN of its connection still finds its record, which survives the
+teardown, and queues an entry. Without the check the resend that follows
+leaves as an FPDU of the closed connection. Rule: a resend is dropped with
+ST_DISABLED while its connection or transmission is disabled, and frees
+the entry it matches. Bench: none yet, because the bench of release 1.0.1
+is unchanged.
+
+**A resend takes the newest context.** OP_SETUP and a resend of its
+connection back to back: a resend that reads only the SRAM word sees the
+enable from before the setup, whose write-back is still in the pipeline.
+Rule: a resend reads its context through the same forwarding as every
+other context op. Bench: none yet.
+
+**An op in stage W that writes nothing is no hit.** A resend and, three
+cycles later, a segment of the same connection: the segment sees the
+resend in W, skips the read and finds neither a forwarded nor a read
+context at U, because the resend makes no buffer entry. Rule: stage A
+counts an op in W as a hit only if it writes back. The same holds for a
+dropped segment and OP_READ_CONTEXT, which also write nothing in the RTL,
+and the MPATX specification now states it in section Context pipeline. The
+RTL of release 1.0 meets it, because stage 1 reads the bank for every
+context op but OP_SETUP and matches only the ops in stages 2 and 3. Bench:
+none yet.
+
 Open points
 -----------
 
-A resent segment that matches an entry of a torn-down connection is framed,
-since the match does not look at the enable bit. The models allow this, and
-the MPATX specification states it in section Retransmission. The pipeline model does not check that a
-command read waiting behind writes of its bank finishes under endless
-traffic, because its liveness pass did not fit the time limit.
+In release 1.0 a resent segment that matches an entry of a torn-down
+connection is framed, since the match does not look at the enable bit.
+Release 1.1 drops it (section Release 1.1). The pipeline model does not
+check that a command read waiting behind writes of its bank finishes under
+endless traffic, because its liveness pass did not fit the time limit.
 
 Differences in the RTL
 ----------------------
@@ -170,5 +221,7 @@ and OP_SET_MSS write into the write buffer. A dropped segment and
 OP_READ_CONTEXT pass their unchanged word to the ops behind them through
 the stage U and stage W selects, which the model's W value stands for, but
 they make no buffer entry. The stall count still includes every segment
-until its stage W decision. The model has not been run with this form of the
-rule, so the RTL relies on the bench for it.
+until its stage W decision. The release 1.0 model has not been run with this
+form of the rule, so the RTL relies on the bench for it. The release 1.1
+model runs it for resent segments, which write nothing back there either,
+but not for dropped segments or OP_READ_CONTEXT.

@@ -11,7 +11,8 @@ resent byte for byte. It runs at 1.5625 GHz (0.64 ns), which is 400 Gb/s at one 
 The block is one flat level, ``mpatx``, in ASAP7, with twenty ``fakeram_256x64`` SRAMs, full
 scan, clock gating and a memory BIST that an IEEE 1149.1 TAP controls. The ports, fields, opcodes,
 registers and response codes are listed in the MPATX interface, which also gives the outcome of
-each case in which two requests meet.
+each case in which two requests meet. This is the plan of release 1.1, which differs from release
+1.0 only in that a resent segment is checked against the enables (section Retransmission).
 
 
 Normal operation
@@ -28,7 +29,8 @@ To resend an FPDU, you first give a retransmit command on the ``rtx_*`` port wit
 connection, slot and tag. The block reads the record and holds it in a retransmit queue. You then
 send the segment again with ``tuser.rtx`` set and the same slot and tag. The block frames it at
 the recorded ``S``, so its bytes equal those of the original FPDU, and it changes neither the
-context nor the records.
+context nor the records. A resend is framed only while its connection is enabled and
+``CONTROL.tx_enable`` is 1, like a new segment.
 
 Configuration packets travel on the segment input with ``tuser.cfg`` set. Each one is answered
 by exactly one response packet on the FPDU output. Errors (a dropped segment, a refused command, a
@@ -133,6 +135,10 @@ the tag modulo 65,536). Any other new segment is consumed to ``tlast``, counted 
 ``DROP_COUNT`` and, if ``CONTROL.err_rsp_enable`` is 1, answered with ``EV_SEGMENT_DROPPED``.
 A disabled connection takes precedence over oversize in the status.
 
+A resent segment (``tuser.rtx = 1``) passes the same check on ``enable`` and
+``CONTROL.tx_enable``, at the same point, and is then matched against the retransmit queue. It is
+not checked against the MSS, because its FPDU was framed under the MSS in force at the time.
+
 Configuration operations on a context (setup, teardown, MSS, context read) run through the same
 pipeline as segments. They take the newest context with the same forwarding, merge their fields
 and write back through the same write buffer. A configuration packet therefore acts after all
@@ -164,16 +170,53 @@ is low while the queue is full and while a command is being processed.
 A resent segment is matched against the queue on ``{conn, slot, tag}`` and ``L``, not by
 order, so commands and resends of several FPDUs can come in any order. A matched segment is framed
 at the entry's ``S`` with the original slot and tag and ``m_axis_tuser.rtx = 1``, and the entry
-is freed. A resend is not checked against ``enable``, ``CONTROL.tx_enable`` or the MSS, so a
-resend that matches an entry of a connection torn down since its command is framed. An unmatched
-resend is consumed to ``tlast`` and answered with ``EV_RESEND_UNMATCHED``, so the input never
-waits for a record.
+is freed. An unmatched resend is consumed to ``tlast`` and answered with ``EV_RESEND_UNMATCHED``,
+so the input never waits for a record.
+
+Ahead of the match, a resend is checked against its connection's ``enable`` and
+``CONTROL.tx_enable`` as a new segment is. A resend for which either is 0 is consumed to ``tlast``,
+counted in ``DROP_COUNT`` and, if ``CONTROL.err_rsp_enable`` is 1, answered with
+``EV_SEGMENT_DROPPED`` and ``ST_DISABLED``, whether an entry matched it or not. An entry that it
+matches is freed all the same. Commands are not checked against the enables, and records survive
+``OP_TEARDOWN``, so a command accepted after a teardown still queues an entry. The check on the
+resend is what keeps such an entry from leaving as an FPDU of a closed connection.
 
 An entry whose resend does not come would otherwise hold its place for good. You free a
 connection's entries with ``OP_DISCARD``, and ``OP_SETUP`` and ``OP_TEARDOWN`` free them too.
 Each of the three frees every entry queued by a command accepted before the packet, and it
 cancels such a command that is still being processed, so that the command queues nothing.
 Repeating a command reuses its entry, so a retry after a lost resend costs no second entry.
+
+Resends while transmission is disabled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context banks judge a resend in stage 3 of the context pipeline, the stage in which they admit
+a new segment, three cycles after its first beat is accepted or later when the input stage holds
+the beat. Because operations pass stage 3 in the order of the segment input, the resend sees the
+``enable`` and ``CONTROL.tx_enable`` left by every packet accepted before it and by none accepted
+after it. The change is confined to the context banks and the register block:
+
+- In stage 1 a resend is a context operation that reads and writes nothing back, as
+  ``OP_READ_CONTEXT`` is. It reads its bank, takes part in the forwarding match and passes its
+  unchanged context to the operations behind it. It is not counted among the write-backs in
+  flight of the write-buffer stall.
+- In stage 2 the queue lookup is made as before. A hit frees the entry in the snapshot store
+  whatever stage 3 decides, so the entry of a dropped resend needs nothing new.
+- In stage 3 the disabled term that a new segment uses (``enable = 0`` in the selected context, or
+  ``CONTROL.tx_enable = 0``) also drops a resend. It selects ``EV_SEGMENT_DROPPED`` and
+  ``ST_DISABLED``, gated by ``err_rsp_enable``, and it masks the lookup miss out of
+  ``EV_RESEND_UNMATCHED`` and of the ``RTX_ERROR_COUNT`` event. The rtx flag that stage 4
+  registers with the descriptor is cleared for a dropped resend, which sends no FPDU, so the
+  response carries slot and tag 0.
+- The ``VERSION`` constant changes from revision 0x01 to 0x02.
+
+This costs a few gates and no register. The enable comes from the context that stage 3 selects
+anyway, the lookup hit is already a register by stage 3, and every new term is decoded into stage 4
+registers that exist (drop, response valid, code and status, the descriptor's rtx flag and the
+event strobes). The disabled term already drives the drop of a new segment, so the resend adds one
+gate level beside it and no path from a new start point. These costs are estimates, since no
+synthesis or timing run has been made with the change. A resend now takes a read of its context
+bank, which delays a write-buffer drain of that bank by a cycle, as any segment does.
 
 Command timing
 ~~~~~~~~~~~~~~
@@ -202,7 +245,8 @@ connection finds a valid record and queues its old position, which a resend of t
 the same slot and tag would then match. The engine must therefore name in a command only FPDUs of
 the connection's current setup. It must also send no ``OP_SETUP`` of a connection while a command
 of that connection waits on the retransmit port, because a command accepted after the setup is
-not cancelled by it. The block does not check either rule.
+not cancelled by it. The block does not check either rule. A command that meets ``OP_TEARDOWN``
+needs no such rule, because the resend that matches its entry after the teardown is dropped.
 
 
 Units and pipeline
@@ -274,9 +318,9 @@ The context banks handle each first beat in four stages, one cycle each.
    * - Stage
      - Work
    * - 1
-     - Decode the first beat, and read the context bank unless an older operation of the same
-       connection is in stages 2 to 4 or the operation is ``OP_SETUP``, whose fields come from
-       the packet.
+     - Decode the first beat, and read the context bank unless the operation is ``OP_SETUP``,
+       whose fields come from the packet, or an older operation of the same connection is in
+       stage 2 or 3, or in stage 4 with a write-back.
    * - 2
      - Prepare the loop constants, match the connection against the operation two ahead and the
        write buffer, and capture the buffered value.
@@ -287,13 +331,15 @@ The context banks handle each first beat in four stages, one cycle each.
      - Write the result back into the write buffer, hand the beat and its descriptor to the
        datapath, and send the record write and the response.
 
-A framed segment, ``OP_SETUP``, ``OP_TEARDOWN`` and ``OP_SET_MSS`` write back. A dropped segment
-and ``OP_READ_CONTEXT`` pass their unchanged context to the operations behind them through the
-stage 3 and stage 4 selects, but they make no write-buffer entry. Resent segments take no part in
-the match, and no operation forwards from them. An operation that hits the write buffer still
-reads its bank, so it holds the bank in that cycle, and the entry's value is captured in stage 2
-even if the entry drains then. An operation that hits an older one in stages 2 to 4 does not read,
-and it takes that operation's result.
+A framed segment, ``OP_SETUP``, ``OP_TEARDOWN`` and ``OP_SET_MSS`` write back. A dropped segment,
+``OP_READ_CONTEXT`` and a resent segment pass their unchanged context to the operations behind them
+through the stage 3 and stage 4 selects, but they make no write-buffer entry. Such an operation in
+stage 4 is therefore no hit for the operation in stage 1, which must read its bank, since the
+stage 4 operation has gone and left no entry when the later one selects. A resent segment forwards
+the context that it read, never its recorded position, slot or tag. An operation that hits the
+write buffer still reads its bank, so it holds the bank in that cycle, and the entry's value is
+captured in stage 2 even if the entry drains then. An operation that hits an older one in stage 2
+or 3, or a writing one in stage 4, does not read, and it takes that operation's result.
 
 Throughput
 ~~~~~~~~~~
@@ -434,9 +480,9 @@ touched.
 A core reset invalidates all connections. After ``rst`` falls, a 256-cycle sweep writes zero to
 all addresses of the twenty SRAMs, and ``s_axis_tready`` and ``rtx_ready`` stay low until it ends.
 The first cycle with ``s_axis_tready`` high accepts a beat, and the first cycle with ``rtx_ready``
-high accepts a command. All connections are then disabled and all records invalid. Segments are
-dropped (``ST_DISABLED``) until their connection is set up again, and retransmit commands are
-refused with ``ST_NO_RECORD``.
+high accepts a command. All connections are then disabled and all records invalid. Segments, new
+and resent, are dropped (``ST_DISABLED``) until their connection is set up again, and retransmit
+commands are refused with ``ST_NO_RECORD``.
 
 A core reset during a BIST run aborts it. If the BIST start bit is still 1 when the reset ends,
 the run starts again from the first background, and the ready outputs stay low until that run
@@ -471,10 +517,10 @@ the retransmit queue are emptied with them. Registers and counters keep their va
 The ready outputs are registered, so they fall a little after ``bist_active`` rises.
 ``s_axis_tready`` can still be high in the first two cycles with ``bist_active`` high and
 ``rtx_ready`` in the first. A beat accepted then waits in the input stage and is handled after the
-sweep, so a new segment is dropped with ``EV_SEGMENT_DROPPED`` and ``ST_DISABLED`` (if
-``CONTROL.err_rsp_enable`` is 1). A command accepted then, or one whose record read was under way
-when the run started, reads its record bank in the cycle in which ``bist_active`` falls, before the
-sweep starts. It therefore sees the word that the run left there (the last background's word at
+sweep, so a segment, new or resent, is dropped with ``EV_SEGMENT_DROPPED`` and ``ST_DISABLED``
+(if ``CONTROL.err_rsp_enable`` is 1). A command accepted then, or one whose record read was under
+way when the run started, reads its record bank in the cycle in which ``bist_active`` falls, before
+the sweep starts. It therefore sees the word that the run left there (the last background's word at
 that address) or a record write still buffered. It is refused with ``ST_NO_RECORD`` when that word
 has bit 48 clear and with ``ST_TAG_MISMATCH`` when bit 48 is set with another tag. When the word
 happens to hold the command's tag with bit 48 set (for example tag 0x5555 at an odd address after
@@ -578,6 +624,8 @@ context pipeline cycle by cycle, with in-flight forwarding, the write buffer and
 operations. Both run at two connections and two banks, with the smallest buffers at which requests
 collide. Their results, the rules that they forced, which this specification states where they
 apply, and the bench run that repeats each counterexample are given in the MPATX model findings.
+The models of release 1.1, which add the enable check of resends, the ``CONTROL.tx_enable`` write
+and the resend's context read, are the patch ``eco/murphi.patch`` to the release 1.0 models.
 
 
 Floorplan and clocking
