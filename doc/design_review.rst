@@ -7,6 +7,9 @@ the bench run (``+test=NAME``) or check that covers it. Rows DR-1 to DR-14 come 
 of the plan, rows R2-1 to R2-5 from the review of the later changes to resets, BIST and
 retransmission, rows R3-1 to R3-7 from the RTL, the bench and the protocol models, and rows
 R4-1 to R4-5 from the sign-off of the first full layout (run r07) and its closure (runs r08 and r09).
+Rows R5-1 to R5-4 come from the review of release 1.1, in which a resent segment is checked
+against the enables. That review found the planned change sound and these four faults in the
+interface's wording, each fixed there.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +255,37 @@ R4-1 to R4-5 from the sign-off of the first full layout (run r07) and its closur
        the equivalence of the final netlist to the RTL with ``scan_en`` held at 0, in which
        ``scan_in`` drives nothing, so no register can take it.
      - ``make equivalence``, sign-off ``exceptions`` (run r09)
+   * - R5-1
+     - A resend of a closed connection is held in the input stage while the datapath has no
+       credit, its command is accepted a cycle later and queues an entry, and the resend reaches
+       its lookup after that and frees the entry. The interface said the entry always stays.
+     - low
+     - The row on a resend of a closed connection before its command gives either outcome, as
+       the row on a resend and its command does.
+     - no bench case: the outcome is free, and the bench sends no resend before its command
+   * - R5-2
+     - A command accepted after ``OP_TEARDOWN`` and its resend 3 cycles later: the lookup comes
+       before the entry is queued, so the resend is dropped and the entry stays. The section
+       Retransmit commands said the resend frees it, and it left out that the ``ST_DISABLED``
+       response needs ``CONTROL.err_rsp_enable = 1``.
+     - low
+     - The section gives the 8-cycle condition, and every dropped-resend outcome names the
+       ``err_rsp_enable`` condition.
+     - ``+test=retransmit`` of release 1.1 (resends at least 8 cycles after their commands,
+       ``err_rsp_enable`` at 0 and 1)
+   * - R5-3
+     - A run of resends to one bank after a burst of new segments: in release 1.1 each resend
+       reads the bank and delays a write-buffer drain, so ``s_axis_tready`` can fall where
+       release 1.0 took the beat. The difference section said all timing was the same.
+     - low
+     - The difference section names the input hold-off.
+     - no bench case: the bench checks outcomes and order, not the cycles of ``s_axis_tready``
+   * - R5-4
+     - A resend accepted in the cycle before ``bist_active`` rises enters the pipeline blind,
+       frees its entry and is dropped with ``ST_DISABLED``, where release 1.0 framed it. The
+       interface allowed only acceptances in the first two cycles of a run.
+     - low
+     - The row on transfers at the edges of a BIST run includes the cycle before the run and a
+       beat held in the input stage.
+     - no bench case: the interface asks for both inputs idle when BIST starts, and the bench
+       keeps to that

@@ -380,8 +380,9 @@ come holds its place until you discard it.
 A command is not checked against ``enable`` or ``CONTROL.tx_enable``. Records survive
 ``OP_TEARDOWN``, so a command accepted after the teardown of its connection still queues an entry
 (a retransmit timer that fires while the connection is being closed does this). The resend that
-follows is dropped with ``ST_DISABLED`` and frees the entry, and no FPDU of the closed connection
-leaves.
+follows is dropped, and answered with ``ST_DISABLED`` if ``CONTROL.err_rsp_enable`` is 1, so no FPDU
+of the closed connection leaves. It frees the entry if it is accepted at least 8 cycles after the
+command.
 
 Records survive ``OP_SETUP``. You must therefore name in a command only FPDUs of the connection's
 current setup, and send no ``OP_SETUP`` of a connection while a command of that connection waits
@@ -626,9 +627,10 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
    * - Resend and its command
      - The resend matches when the command was accepted at least 8 cycles before the resend. A
        resend accepted fewer than 8 cycles after its command, or before it, may match or be
-       unmatched. Free. If it is unmatched, it is answered with ``EV_RESEND_UNMATCHED``, or with
-       ``ST_DISABLED`` while transmission is disabled for it, and the entry that the command
-       queues stays until it is matched or freed.
+       unmatched. Free. If it is unmatched, it is answered with ``EV_RESEND_UNMATCHED``, or, while
+       transmission is disabled for it, dropped with ``ST_DISABLED`` (answered if
+       ``CONTROL.err_rsp_enable`` is 1), and the entry that the command queues stays until it is
+       matched or freed.
    * - Two resends of one entry
      - The first matches and frees the entry, whether it is framed or dropped with
        ``ST_DISABLED``. The second is dropped with ``ST_DISABLED`` if transmission is disabled
@@ -656,8 +658,10 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
        the command may free the entry or leave it queued. Free. An entry left queued stays until
        it is freed as the section Retransmit commands gives.
    * - Resend of a closed connection before its command
-     - The resend is dropped with ``ST_DISABLED``. The command queues an entry, which stays until
-       it is freed.
+     - The resend is dropped with ``ST_DISABLED``. The command queues an entry. A resend held in
+       the input stage (for example while the datapath has no credit) can still reach its lookup
+       after the entry is queued and free it, as the row on a resend and its command gives, so the
+       entry may be freed by that resend or stay until it is freed otherwise. Free.
    * - ``OP_SETUP``, ``OP_TEARDOWN`` or ``OP_DISCARD`` and a command of the same connection
      - Every entry queued by a command accepted before the packet, or in the same cycle, is freed,
        including the entry of a command still being processed, which then queues nothing. For a
@@ -695,8 +699,10 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
        idle. The output for a packet cut by the start of a run is not specified.
    * - Transfers at the edges of a BIST run
      - ``s_axis_tready`` can be high in the first two cycles with ``bist_active`` high, and
-       ``rtx_ready`` in the first. A segment, new or resent, accepted then is handled after the
-       sweep and dropped with ``ST_DISABLED``. A command accepted then reads its record bank as
+       ``rtx_ready`` in the first. A segment, new or resent, accepted then, or accepted in the
+       cycle before ``bist_active`` rises, or still held in the input stage when it rises, is
+       handled with a cleared context and dropped with ``ST_DISABLED``. A resend so dropped frees
+       the entry it matches. A command accepted then reads its record bank as
        the run ends, before the sweep, and is refused with ``ST_NO_RECORD`` or
        ``ST_TAG_MISMATCH``, or gets no response when the word left by the run holds its tag with
        bit 48 set. ``rtx_ready`` is also high in the first cycle of the sweep after a run, and a
@@ -717,6 +723,8 @@ Releases 1.0 and 1.0.1 frame a resent segment without looking at ``enable`` or
 connection has been torn down or transmission is disabled. A resend that matches no entry is
 answered with ``EV_RESEND_UNMATCHED`` and ``ST_NO_RECORD`` and counted in ``RTX_ERROR_COUNT``,
 whatever the enables are, and this includes resends after a core reset or a BIST run. ``VERSION``
-reads revision 0x01 (0x4D50_0104 at four slots). Ports, packet formats, the other outcomes and
-all timing are the same in both releases, so you can tell them apart by the revision field of
-``VERSION``.
+reads revision 0x01 (0x4D50_0104 at four slots). Ports, packet formats and the other outcomes
+are the same in both releases, so you can tell them apart by the revision field of ``VERSION``.
+Timing is the same too, except that a resend now reads its context bank. That read delays a
+write-buffer drain of the bank by a cycle, as any segment does, so the input can be held off
+(``s_axis_tready`` low) in cases where release 1.0 would have taken the beat.
