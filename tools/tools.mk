@@ -16,6 +16,9 @@ export SIMULATOR
 # $(call run_layout,SCRIPT)
 run_layout = laypnr -exit -no_splash -threads $(THREADS) $(1)
 
+# Edit hooks of the layout tool, which the functional ECO sources
+EDIT_HOOKS := tools/layout_edits.tcl
+
 # Versions, checked before a build
 SYNTH_VERSION := 0.19.0
 LAYOUT_VERSION := 0.25.0
