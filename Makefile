@@ -288,3 +288,6 @@ clean:
 	rm -rf $(BUILD)/stamps $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
 
 FORCE:
+
+# Functional ECO of the frozen layout
+include eco/eco.mk

@@ -1,7 +1,20 @@
 Release 1.1 patches
 ===================
 
-``model.patch`` brings the reference model, and ``murphi.patch`` the Murphi models and their note,
-to release 1.1, in which a resent segment is checked against its connection's ``enable`` and
-``CONTROL.tx_enable`` and ``VERSION`` reads revision 0x02. The files in the repository stay those
-of release 1.0.1, and make applies both patches with ``patch -p1`` to a copy of the repository.
+Release 1.1 checks a resent segment against its connection's ``enable`` and ``CONTROL.tx_enable``
+and reads revision 0x02 in ``VERSION``. The repository's RTL, bench and models stay those of
+release 1.0.1, so that ``make`` still rebuilds its database and GDS exactly. The change is held
+here as patches, which ``make eco-source`` applies with ``patch -p1``, in name order, to a copy in
+``build/mpatx_eco/source``:
+
+- ``rtl.patch``: the context banks and the register block;
+- ``bench.patch``: the testbench cases of release 1.1;
+- ``model.patch``: the reference model;
+- ``murphi.patch``: the protocol models and their note.
+
+``make eco-final`` synthesizes the patched RTL, writes its scan netlist with the frozen layout's
+cells and scan wiring (``flow/eco_scan_map.tcl``, ``flow/eco_target.tcl``), takes the difference
+into the routed database of release 1.0.1 without moving a start cell (``flow/eco_change.tcl``),
+and fills and streams the result like the frozen design. ``signoff/mpatx_eco.toml`` signs it
+off, with ``eco/design.json`` naming the patched copy, and ``make eco-signoff-own`` runs the
+project's own checks on it.

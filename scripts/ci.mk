@@ -4,9 +4,11 @@ SIGNOFF_CONFIG := signoff/mpatx.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 CI_PASSED = $(BUILD)/ci-passed.txt
-CI_STEPS := ci-sources ci-flow ci-early ci-own
+CI_STEPS := ci-sources ci-eco ci-flow ci-early ci-own
 
 .PHONY: ci ci-start $(CI_STEPS) signoff signoff-own shift-ir
+
+ECO_CI_CHECKS := lock,design,bench,mutants
 
 # Everything that a landing must pass. Each step adds its name to the list
 # once it has passed, and the summary counts that list, so a step that did
@@ -26,6 +28,12 @@ ci-sources:
 	@echo "ci: sign-off of the sources and the bench"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci
 	@echo "ci-sources: signoff --only $(CI_CHECKS)" >> $(CI_PASSED)
+
+# Sources, bench and mutants of the ECO's patched copy
+ci-eco: eco-source
+	@echo "ci: sign-off of the ECO's sources and bench"
+	signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci-eco
+	@echo "ci-eco: signoff --only $(ECO_CI_CHECKS) on the ECO" >> $(CI_PASSED)
 
 # The whole flow at full size, its own gate and the equivalence proof
 ci-flow:
@@ -47,9 +55,11 @@ ci-own:
 	$(MAKE) check-floorplan scan-check reset-xcheck metrics bumps-check
 	@echo "ci-own: check-floorplan, scan-check, reset-xcheck, metrics, bumps-check" >> $(CI_PASSED)
 
-# Rebuild every stage and run the whole sign-off and the project's own checks
-signoff: final signoff-own
+# Rebuild every stage of the frozen design and of the ECO, and run both
+# whole sign-offs and the project's own checks on both layouts
+signoff: final signoff-own eco-final eco-signoff-own
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+	signoff run $(ECO_CONFIG) -j $(THREADS) --record
 
 signoff-own: ci-own shift-ir
 
