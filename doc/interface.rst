@@ -332,6 +332,10 @@ them. Transmission is enabled for a segment when both are 1.
        ``EV_SEGMENT_DROPPED`` with ``ST_DISABLED`` if ``CONTROL.err_rsp_enable = 1``.
      - ``DROP_COUNT``
 
+Where this document says that a segment is dropped with ``ST_DISABLED``, it is consumed to
+``tlast``, counted in ``DROP_COUNT`` and answered with ``EV_SEGMENT_DROPPED`` and ``ST_DISABLED``
+only if ``CONTROL.err_rsp_enable`` is 1.
+
 A segment for which transmission is disabled, by its connection's ``enable`` or by
 ``CONTROL.tx_enable``, never leaves as an FPDU, whether it is new or resent, and the block answers
 it with a response at most. FPDUs of segments accepted earlier still leave. A resent segment is

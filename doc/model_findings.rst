@@ -183,14 +183,15 @@ OP_TEARDOWN of its connection still finds its record, which survives the
 teardown, and queues an entry. Without the check the resend that follows
 leaves as an FPDU of the closed connection. Rule: a resend is dropped with
 ST_DISABLED while its connection or transmission is disabled, and frees
-the entry it matches. Bench: none yet, because the bench of release 1.0.1
-is unchanged.
+the entry it matches. Bench: +test=resend_disabled of release 1.1
+(eco/bench.patch).
 
 **A resend takes the newest context.** OP_SETUP and a resend of its
 connection back to back: a resend that reads only the SRAM word sees the
 enable from before the setup, whose write-back is still in the pipeline.
 Rule: a resend reads its context through the same forwarding as every
-other context op. Bench: none yet.
+other context op. Bench: +test=resend_disabled of release 1.1, resends
+right behind OP_SETUP and OP_TEARDOWN.
 
 **An op in stage W that writes nothing is no hit.** A resend and, three
 cycles later, a segment of the same connection: the segment sees the
@@ -201,7 +202,8 @@ dropped segment and OP_READ_CONTEXT, which also write nothing in the RTL,
 and the MPATX specification now states it in section Context pipeline. The
 RTL of release 1.0 meets it, because stage 1 reads the bank for every
 context op but OP_SETUP and matches only the ops in stages 2 and 3. Bench:
-none yet.
++test=pipeline of release 1.1, a resend followed 1 to 6 cycles later by a
+segment of its connection.
 
 Open points
 -----------
