@@ -32,3 +32,7 @@ Records
   corner.
 - ``r10_signoff.rst``: the sign-off of the release build (``SIGNOFF PASS``), the release run,
   and the whole CI run in a fresh clone.
+- ``r11_release_101.rst``: release 1.0.1, why the grid kept three of five bump straps, the
+  byte-for-byte comparison with release 1.0, and its release run.
+- ``r12_eco_11_build.rst``: the release 1.1 ECO on the routed database of 1.0.1, its netlist
+  difference, repair, timing and the checks run so far.

@@ -14,3 +14,5 @@ r08,2026-12-21,870d7f8,detailed route,59904,,,,0.8,0,10.4,0,0,"routed repair stu
 r08,2026-12-21,d78d673,detailed route,59904,77794,14730,56.6,14.0,0,6.4,0,0,"flow gate and own checks pass; sign-off structure failed on output buffers (344 loops)"
 r09,2026-12-21,0caf5eb,sign-off,59904,77762,14781,56.6,8.7,0,9.4,0,0,"release 1.0 build: whole sign-off 26 pass, crossings (shift entry, added in c836df6) and record fail; drop 1.42% and 1.63%"
 r10,2026-12-22,cf7af92,sign-off,59904,77762,14781,56.6,8.7,0,9.4,0,0,"release 1.0 sign-off: SIGNOFF PASS, 28 pass, six N/A; same final DEF as r09; recorded runs/signoff.csv; --release on 6efaf78 SIGNOFF PASS (29 pass)"
+r11,2026-12-22,2cb83f8,sign-off,59904,77762,14781,56.6,8.7,0,9.4,0,0,"release 1.0.1: three bump straps asked for and built, final DEF equal to 1.0's; signoff --release SIGNOFF PASS (29 pass)"
+r12,2026-12-22,acaae6d,ECO route,59807,83834,,56.6,2.6,0,9.4,0,0,"release 1.1 ECO on the 1.0.1 database, placed cells after routing: 400 cells added, 0 moved, 7 removed; sign-off slack setup +8.5 ps, hold +8.7 ps; whole sign-off not run"
