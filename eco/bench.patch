@@ -530,7 +530,7 @@
    // Responses of both sources held at once leave alternately while both still hold one
    task automatic response_alternation(int drops, int commands, bit commands_first, int low_percent);
      int start;
-@@ -2493,6 +2832,7 @@
+@@ -2497,6 +2836,7 @@
      if (random_state == 0)
        random_state = 32'h1;
      trace = $test$plusargs("trace");
@@ -538,11 +538,71 @@
      if (!$value$plusargs("test=%s", requested))
        requested = "workload";
      test_name = requested;
-@@ -2512,6 +2852,7 @@
-       "framing": test_framing();
-       "pipeline": test_pipeline();
-       "retransmit": test_retransmit();
-+      "resend_disabled": test_resend_disabled();
-       "backpressure": test_backpressure();
-       "reset": test_reset();
-       "config": test_config();
+@@ -2516,12 +2856,13 @@
+       "framing": selected_test = 2;
+       "pipeline": selected_test = 3;
+       "retransmit": selected_test = 4;
+-      "backpressure": selected_test = 5;
+-      "reset": selected_test = 6;
+-      "config": selected_test = 7;
+-      "bist": selected_test = 8;
+-      "bist_macros": selected_test = 9;
+-      "random": selected_test = 10;
++      "resend_disabled": selected_test = 5;
++      "backpressure": selected_test = 6;
++      "reset": selected_test = 7;
++      "config": selected_test = 8;
++      "bist": selected_test = 9;
++      "bist_macros": selected_test = 10;
++      "random": selected_test = 11;
+       default: begin
+         fail($sformatf("unknown test %s", requested));
+         test_finished = 1'b1;
+@@ -2566,36 +2907,42 @@
+ 
+   initial begin
+     wait (selected_test == 5);
+-    test_backpressure();
++    test_resend_disabled();
+     test_finished = 1'b1;
+   end
+ 
+   initial begin
+     wait (selected_test == 6);
+-    test_reset();
++    test_backpressure();
+     test_finished = 1'b1;
+   end
+ 
+   initial begin
+     wait (selected_test == 7);
+-    test_config();
++    test_reset();
+     test_finished = 1'b1;
+   end
+ 
+   initial begin
+     wait (selected_test == 8);
+-    test_bist();
++    test_config();
+     test_finished = 1'b1;
+   end
+ 
+   initial begin
+     wait (selected_test == 9);
+-    test_bist_macros();
++    test_bist();
+     test_finished = 1'b1;
+   end
+ 
+   initial begin
+     wait (selected_test == 10);
++    test_bist_macros();
++    test_finished = 1'b1;
++  end
++
++  initial begin
++    wait (selected_test == 11);
+     test_random();
+     test_finished = 1'b1;
+   end

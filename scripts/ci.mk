@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/mpatx.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 CI_PASSED = $(BUILD)/ci-passed.txt
-CI_STEPS := ci-sources ci-flow ci-early ci-own
+CI_STEPS := ci-sources ci-eco ci-flow ci-early ci-own
 
 .PHONY: ci ci-start $(CI_STEPS) ci-eco signoff signoff-own shift-ir
 
@@ -29,9 +29,7 @@ ci-sources:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci
 	@echo "ci-sources: signoff --only $(CI_CHECKS)" >> $(CI_PASSED)
 
-# Sources, bench and mutants of the ECO's patched copy. Not yet among the
-# CI steps: the patched bench takes about 17 minutes to compile, so its
-# mutants would not fit CI's time.
+# Sources, bench and mutants of the ECO's patched copy
 ci-eco: eco-source
 	@echo "ci: sign-off of the ECO's sources and bench"
 	signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci-eco
@@ -60,8 +58,10 @@ ci-own:
 # Rebuild every stage of the frozen design and of the ECO, and run both
 # whole sign-offs and the project's own checks on both layouts
 signoff: final signoff-own eco-final eco-signoff-own
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
-	signoff run $(ECO_CONFIG) -j $(THREADS) --record
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	  signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
+	  exit $$status
 
 signoff-own: ci-own shift-ir
 
