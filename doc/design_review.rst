@@ -279,7 +279,9 @@ interface's wording, each fixed there.
        release 1.0 took the beat. The difference section said all timing was the same.
      - low
      - The difference section names the input hold-off.
-     - no bench case: the bench checks outcomes and order, not the cycles of ``s_axis_tready``
+     - ``+test=resend_disabled`` of release 1.1 (six resends to one bank right after 20 new
+       segments to that bank, with a teardown or ``tx_enable`` at 0 between, ``err_rsp_enable``
+       at 0 and 1). It checks outcomes, order and counters, not the cycles of ``s_axis_tready``.
    * - R5-4
      - A resend accepted in the cycle before ``bist_active`` rises enters the pipeline blind,
        frees its entry and is dropped with ``ST_DISABLED``, where release 1.0 framed it. The
@@ -287,5 +289,6 @@ interface's wording, each fixed there.
      - low
      - The row on transfers at the edges of a BIST run includes the cycle before the run and a
        beat held in the input stage.
-     - no bench case: the interface asks for both inputs idle when BIST starts, and the bench
-       keeps to that
+     - ``+test=resend_disabled`` of release 1.1 (a resend whose first beat is accepted from four
+       cycles before ``bist_active`` rises to the second cycle of the run, and one held in the input stage
+       when it rises)

@@ -256,7 +256,7 @@
        resend_packet = queue_resend(user[OU_CONN_LSB +: 10], user[OU_SLOT_LSB +: 2], user[OU_TAG_LSB +: 16]);
        resend_from_user(bystander_user);
        for (int i = 0; i < taken; i++)
-@@ -2192,12 +2273,270 @@
+@@ -2192,12 +2273,562 @@
                   conn, gap);
      end
  
@@ -280,6 +280,8 @@
 +    resend_over_mss(10'h0C1);
 +    enables_right_ahead(10'h0C1);
 +    resend_after_reset_and_bist(10'h0C1);
++    resends_after_buffer_burst(2'd1);
++    resends_at_bist_start(10'h0C1);
 +  endtask
 +
 +  // A command ahead of the teardown of its connection, and its resend behind it
@@ -527,10 +529,300 @@
 +    end
 +  endtask
 +
++  // Shift BIST_CTRL with start 1 and the solid background alone, and stop in Update-DR, so that the
++  // next rising edge of tck loads the start bit
++  task automatic arm_bist_start();
++    logic [3:0] captured;
++    bit unused;
++    tap_instruction(4'b0010, captured);
++    tap_step(1'b1, 1'b0, unused);
++    tap_step(1'b0, 1'b0, unused);
++    tap_step(1'b0, 1'b0, unused);
++    for (int i = 0; i < 5; i++)
++      tap_step(i == 4, (i == 0) || (i == 1), unused);
++    tap_step(1'b1, 1'b0, unused);
++  endtask
++
++  // Design review R5-4: a resend at the start of a BIST run. The interface asks for both inputs idle
++  // when BIST starts, and its row on transfers at the edges of a run gives the outcome of a segment
++  // accepted in the cycle before bist_active rises, in the first two cycles of the run, or held in
++  // the input stage when the run starts: it is handled with a cleared context and dropped with
++  // ST_DISABLED, and it frees the entry it matches. A one-beat resend taken in the cycle before
++  // bist_active rises leaves both inputs idle from the run's first cycle, so it keeps to the rule,
++  // and it is the case R5-4 names. lead is the number of cycles from the resend's first beat to the
++  // cycle in which bist_active rises: 1 is that case, 0 and -1 are the first two cycles of the run,
++  // which the row also covers. From lead 2 on, the first beat reaches the context banks before the
++  // run, so the resend is judged as any other and framed; a multi-beat resend whose last beat is
++  // taken in the cycle before bist_active rises is of this kind. After the run, a second resend of
++  // the FPDU, a command for it after a new setup and a third resend show that neither the entry nor
++  // the record is left, and a new FPDU of the connection is framed and resent.
++  task automatic resend_at_bist_start(logic [9:0] conn, int lead, int len, bit err_rsp);
++    logic [29:0] user;
++    logic [29:0] fresh;
++    logic [191:0] data_out;
++    tally_t baseline;
++    input_packet resend_packet;
++    int push_cycle;
++    int update_cycle;
++    int closed_cycle;
++    bit dropped;
++
++    dropped = (lead <= 1);
++    start_clean();
++    if (!err_rsp)
++      write_register(REG_CONTROL, 32'h1);
++    setup_connection(conn, 16'(64 * (lead + 4)), 16'd1460, 16'h3600 + 16'(16 * (lead + 4)));
++    void'(queue_segment(conn, len));
++    drain();
++    user = seen_fpdu_users[$];
++    take_tally(baseline);
++    command_from_user(user);
++    wait_inputs_idle();
++    wait_cycles(12);
++    arm_bist_start();
++    wait_cycles(2);
++
++    // The start bit rises in cycle push_cycle + 6, so bist_active rises in push_cycle + 9 (two
++    // cycles in the start synchronizer and one to bist_active), and the resend's first beat is
++    // offered from cycle push_cycle + 9 - lead. The model sees a dropped resend with the context
++    // that the sweep leaves.
++    push_cycle = cycle;
++    if (dropped)
++      sweep_memories();
++    resend_packet = queue_resend(user[OU_CONN_LSB +: 10], user[OU_SLOT_LSB +: 2], user[OU_TAG_LSB +: 16], -1,
++                                 8 - lead);
++    repeat (6) @(negedge clk);
++    tms = 1'b0;
++    tck = 1'b1;
++    update_cycle = cycle;
++    while (s_axis_tready !== 1'b0 && cycle - update_cycle < 40)
++      @(posedge strobe);
++    closed_cycle = cycle;
++    tck = 1'b0;
++    if (!resend_packet.started || resend_packet.first_cycle != push_cycle + 9 - lead ||
++        update_cycle != push_cycle + 6 || closed_cycle != update_cycle + 5)
++      fail({$sformatf("resend at lead %0d: first beat in cycle %0d, start bit in %0d, inputs closed in %0d; ", lead,
++                      resend_packet.first_cycle, update_cycle, closed_cycle),
++            $sformatf("expected %0d, %0d, %0d", push_cycle + 9 - lead, push_cycle + 6, update_cycle + 5)});
++
++    // The run and its sweep, then the model's sweep
++    wait_ready(4000);
++    write_control(4'b0001, 1'b0, data_out);
++    sweep_memories();
++    drain();
++
++    // No context: dropped as disabled. A new setup, then no record and no entry.
++    resend_from_user(user);
++    drain();
++    setup_connection(conn, 16'h0100, 16'd1460, 16'h3700 + 16'(16 * (lead + 4)));
++    command_from_user(user);
++    wait_inputs_idle();
++    wait_cycles(12);
++    resend_from_user(user);
++    drain();
++
++    // The block frames and resends again
++    void'(queue_segment(conn, len));
++    drain();
++    fresh = seen_fpdu_users[$];
++    command_from_user(fresh);
++    wait_inputs_idle();
++    wait_cycles(12);
++    resend_from_user(fresh);
++    drain();
++    check_tally($sformatf("%0d-byte resend %0d cycles ahead of bist_active, err_rsp_enable %0d, %s", len, lead,
++                          err_rsp, "then again after the run"), baseline, dropped ? 1 : 2,
++                err_rsp ? (dropped ? 2 : 1) : 0, 1, dropped ? 3 : 2, 2);
++    if (!err_rsp)
++      write_register(REG_CONTROL, 32'h3);
++  endtask
++
++  // Design review R5-4, the held beat: with m_axis_tready low the datapath runs out of credit, and a
++  // resend then waits in the input stage with a new segment behind it when bist_active rises. The
++  // interface's row on transfers at the edges of a run has both handled with a cleared context, so
++  // both are dropped with ST_DISABLED once the sweep ends. A first pass counts the one-beat segments
++  // that pass before the input stage holds one, and the second pass puts the resend in that place.
++  task automatic resend_held_at_bist_start(logic [9:0] conn, logic [9:0] filler);
++    logic [29:0] user;
++    logic [29:0] fresh;
++    logic [191:0] data_out;
++    tally_t baseline;
++    input_packet packet;
++    int held;
++
++    // First pass: the index of the segment that finds the head register busy and fills the skid
++    start_clean();
++    setup_connection(filler, 16'h0, 16'd1460, 16'h4400);
++    drain();
++    ready_mode = 3;
++    held = -1;
++    for (int i = 0; i < 100 && held < 0; i++) begin
++      packet = queue_segment(filler, 20, 6);
++      wait_sent(packet);
++      wait_cycles(1);
++      if (s_axis_tready !== 1'b1)
++        held = i;
++    end
++    ready_mode = 0;
++    drain();
++    if (held < 1) begin
++      fail("no input hold-off with m_axis_tready low");
++      return;
++    end
++
++    // Second pass, with the resend in place of the segment that waits in the head register
++    start_clean();
++    setup_connection(filler, 16'h0, 16'd1460, 16'h4400);
++    setup_connection(conn, 16'h0200, 16'd1460, 16'h3800);
++    void'(queue_segment(conn, 20));
++    drain();
++    user = seen_fpdu_users[$];
++    take_tally(baseline);
++    command_from_user(user);
++    wait_inputs_idle();
++    wait_cycles(12);
++    arm_bist_start();
++    ready_mode = 3;
++    for (int i = 0; i <= held; i++) begin
++      if (i == held - 1) begin
++        sweep_memories();
++        packet = queue_resend(user[OU_CONN_LSB +: 10], user[OU_SLOT_LSB +: 2], user[OU_TAG_LSB +: 16], -1, 6);
++      end else begin
++        packet = queue_segment(filler, 20, 6);
++      end
++      wait_sent(packet);
++      wait_cycles(1);
++      if ((s_axis_tready !== 1'b1) != (i == held))
++        fail($sformatf("segment %0d of %0d with m_axis_tready low: s_axis_tready %b", i, held, s_axis_tready));
++    end
++
++    $display("  [%s] %0d one-beat segments pass with m_axis_tready low, the next one waits in the input stage",
++             test_name, held - 1);
++
++    // Start the run with both held, and let the output go during it
++    @(negedge clk);
++    tms = 1'b0;
++    tck = 1'b1;
++    wait_cycles(20);
++    tck = 1'b0;
++    ready_mode = 0;
++    wait_ready(4000);
++    write_control(4'b0001, 1'b0, data_out);
++    drain();
++
++    // No entry, no record, and the block frames and resends again
++    setup_connection(conn, 16'h0300, 16'd1460, 16'h3900);
++    command_from_user(user);
++    wait_inputs_idle();
++    wait_cycles(12);
++    resend_from_user(user);
++    void'(queue_segment(conn, 20));
++    drain();
++    fresh = seen_fpdu_users[$];
++    command_from_user(fresh);
++    wait_inputs_idle();
++    wait_cycles(12);
++    resend_from_user(fresh);
++    drain();
++    check_tally("resend held in the input stage when bist_active rises, then again after the run", baseline, 1, 2,
++                1, 3, 2);
++  endtask
++
++  task automatic resends_at_bist_start(logic [9:0] conn);
++    tap_reset();
++    for (int lead = -1; lead <= 4; lead++)
++      resend_at_bist_start(conn, lead, 20 + lead, 1'b1);
++    resend_at_bist_start(conn, 1, 24, 1'b0);
++    resend_at_bist_start(conn, 2, 40, 1'b1);
++    resend_at_bist_start(conn, 3, 90, 1'b1);
++    resend_held_at_bist_start(conn, 10'h2D6);
++  endtask
++
++  // Design review R5-3: single-beat new segments to 20 connections of one bank, back to back, fill
++  // the context write buffer, and a run of resends to two connections of that bank follows right
++  // behind, so that each resend reads the bank while the buffer is full. Round 0 has both
++  // connections enabled, rounds 1 and 2 tear the second down inside the burst, rounds 3 and 4
++  // clear CONTROL.tx_enable between the burst and the resends and set it again after the second
++  // resend; rounds 2 and 4 have err_rsp_enable 0. The model checks every FPDU and response, and the
++  // tally the counters. A resend dropped while tx_enable is 0 must free its entry, so the same
++  // resend later in the run is unmatched.
++  task automatic resends_after_buffer_burst(logic [1:0] bank);
++    logic [9:0] burst [20];
++    logic [9:0] first;
++    logic [9:0] second;
++    logic [29:0] users[$];
++    tally_t baseline;
++    bit err_rsp;
++    bit torn;
++    bit tx_off;
++    int stalls;
++
++    start_clean();
++    first = {8'h21, bank};
++    second = {8'h62, bank};
++    foreach (burst[i]) begin
++      burst[i] = {8'(8'h80 + 5 * i), bank};
++      setup_connection(burst[i], 16'(36 * i), 16'd1460, 16'h5000 + 16'(256 * i));
++    end
++    drain();
++
++    for (int round = 0; round < 5; round++) begin
++      err_rsp = (round != 2 && round != 4);
++      torn = (round == 1 || round == 2);
++      tx_off = (round >= 3);
++      setup_connection(first, 16'(128 * round + 8), 16'd1460, 16'h7000 + 16'(16 * round));
++      setup_connection(second, 16'(128 * round + 40), 16'd1460, 16'h7800 + 16'(16 * round));
++      void'(queue_segment(first, 10 + round));
++      void'(queue_segment(second, 14 + round));
++      void'(queue_segment(first, 18 + round));
++      void'(queue_segment(second, 22 + round));
++      drain();
++      users = seen_fpdu_users[$-3:$];
++      write_register(REG_CONTROL, {30'h0, err_rsp, 1'b1});
++      take_tally(baseline);
++      foreach (users[i])
++        command_from_user(users[i]);
++      wait_inputs_idle();
++      wait_cycles(12);
++      stalls = input_stall_cycles;
++
++      foreach (burst[i]) begin
++        void'(queue_segment(burst[i], random_range(1, 20)));
++        if (i == 9 && torn)
++          void'(queue_config(second, OP_TEARDOWN, 8'(round), 16'h0, 32'h0));
++      end
++      if (tx_off)
++        void'(queue_config(10'(random_word()), OP_WRITE_REG, 8'(round), {8'h00, REG_CONTROL},
++                           {30'h0, err_rsp, 1'b0}));
++      resend_from_user(users[0]);
++      resend_from_user(users[1]);
++      if (tx_off)
++        void'(queue_config(10'(random_word()), OP_WRITE_REG, 8'(round + 16), {8'h00, REG_CONTROL},
++                           {30'h0, err_rsp, 1'b1}));
++      resend_from_user(users[2]);
++      void'(queue_segment(first, 7));
++      resend_from_user(users[3]);
++      resend_from_user(users[0]);
++      resend_from_user(users[3]);
++      drain();
++      $display("  [%s] burst of 20 segments to bank %0d, then 6 resends: %0d input stall cycles", test_name, bank,
++               input_stall_cycles - stalls);
++      if (round == 0)
++        check_tally("resends after a burst, both enabled", baseline, 4, 0, 2, 2, 2);
++      else if (torn)
++        check_tally($sformatf("resends after a burst with a teardown in it, err_rsp_enable %0d", err_rsp), baseline, 2,
++                    err_rsp ? 3 : 0, 1, 4, 1);
++      else
++        check_tally($sformatf("resends after a burst and tx_enable 0, err_rsp_enable %0d", err_rsp), baseline, 2,
++                    err_rsp ? 2 : 0, 2, 4, 2);
++    end
++    write_register(REG_CONTROL, 32'h3);
++  endtask
++
    // Responses of both sources held at once leave alternately while both still hold one
    task automatic response_alternation(int drops, int commands, bit commands_first, int low_percent);
      int start;
-@@ -2497,6 +2836,7 @@
+@@ -2497,6 +3128,7 @@
      if (random_state == 0)
        random_state = 32'h1;
      trace = $test$plusargs("trace");
@@ -538,7 +830,7 @@
      if (!$value$plusargs("test=%s", requested))
        requested = "workload";
      test_name = requested;
-@@ -2516,12 +2856,13 @@
+@@ -2516,12 +3148,13 @@
        "framing": selected_test = 2;
        "pipeline": selected_test = 3;
        "retransmit": selected_test = 4;
@@ -558,7 +850,7 @@
        default: begin
          fail($sformatf("unknown test %s", requested));
          test_finished = 1'b1;
-@@ -2566,36 +2907,42 @@
+@@ -2566,36 +3199,42 @@
  
    initial begin
      wait (selected_test == 5);

@@ -7,7 +7,7 @@ ECO_CONFIG := signoff/mpatx_eco.toml
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/* model/*.sv model/murphi/*))
 
-.PHONY: eco-source eco-synth eco-final eco-signoff-own
+.PHONY: eco-source eco-synth eco-final eco-signoff-own eco-views
 
 # Copy the frozen sources and apply the patches in name order
 eco-source: $(ECO_SOURCE)/applied.txt
@@ -90,3 +90,8 @@ eco-signoff-own: $(ECO_BUILD)/final/final.v $(ECO_BUILD)/final/mpatx.def
 	@echo "eco: static IR drop in scan shift"
 	IR_MODE=shift IR_DEF=$(ECO_BUILD)/final/mpatx.def IR_OUT=$(ECO_BUILD)/shift_ir $(call run_layout,scripts/shift_ir.tcl) 2>&1 | tee $(ECO_BUILD)/shift_ir.log
 	@echo "eco-signoff-own: pass"
+
+# Hand-off views of the changed layout, built and read back by the frozen
+# design's rules with the ECO's final stage in place of its own
+eco-views: $(ECO_BUILD)/final/final.odb $(ECO_BUILD)/final/mpatx.gds $(ECO_BUILD)/final/mpatx.def
+	$(MAKE) views-check FINAL_DIR=$(ECO_BUILD)/final VIEWS_DIR=$(ECO_BUILD)/views
