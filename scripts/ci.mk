@@ -41,7 +41,9 @@ ci-flow:
 	$(MAKE) final
 	$(MAKE) flow-gate
 	$(MAKE) equivalence
-	@echo "ci-flow: final, flow-gate, equivalence" >> $(CI_PASSED)
+	@echo "ci: the ECO on the routed database, and its equivalence proof"
+	$(MAKE) eco-final eco-equivalence
+	@echo "ci-flow: final, flow-gate, equivalence, eco-final, eco-equivalence" >> $(CI_PASSED)
 
 # Constraints and taps on the placed database
 ci-early:
@@ -57,7 +59,7 @@ ci-own:
 
 # Rebuild every stage of the frozen design and of the ECO, and run both
 # whole sign-offs and the project's own checks on both layouts
-signoff: final signoff-own eco-final eco-signoff-own
+signoff: final signoff-own eco-final eco-signoff-own eco-equivalence
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	  signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
