@@ -9,10 +9,14 @@ outline leaves free. Both instances use the same views. The ports and packet for
 the MPATX interface, the design in the MPATX specification, and the test access in the MPATX TAP
 and BIST programming note.
 
-The figures below come from run r09, the first build of the release layout: ``make signoff`` in a
-clean checkout of commit 0caf5eb (RTL 7cf22e2). Run r10, ``make signoff`` in a clean checkout of
-commit cf7af92, built the same final DEF byte for byte, gave the same sign-off figures and signed
-the block off (Sign-off coverage below). Each figure names its source.
+This is revision 2 of the note, for release 1.1. Release 1.1 is an ECO on the routed database of
+release 1.0.1. It changes how a resent segment is judged against the enables and reads revision
+0x02 in ``VERSION``, and it keeps the ports, pins, pin order, outline and every placed cell of
+1.0.1 (sign-off ``frozen``). What the ECO did not change keeps its figures from run r09, the first
+build of the release layout (``make signoff`` in a clean checkout of commit 0caf5eb, RTL
+7cf22e2). Timing, power and drop come from run r13, ``make signoff`` in a clean checkout of commit
+7f9b5e8, which signed off both release 1.0.1 and release 1.1 (Sign-off coverage below). Each
+figure names its source.
 
 
 Clocks and resets
@@ -177,17 +181,19 @@ is launched on the falling edge of ``tck`` and its budget counts from that edge.
 offload engine should drive it from a flop.
 
 Because the budgets count from the mean arrival at the port registers, the chip must clock its
-flops on these paths at that arrival. In r09 sign-off the mean arrival from the ``clk`` pin was
-386.8 ps at the slow corner, 283.9 ps at the typical corner and 227.4 ps at the fast corner, and
-from the ``tck`` pin 372.2 ps, 281.2 ps and 230.2 ps. The port registers of ``clk`` lay within
-21.7 ps of their mean at the slow corner and 16.4 ps at the fast corner (sign-off ``clocks``,
-32 ps allowed). The flow's own measure of the same skew reads 23.0 ps at the slow corner and
-16.9 ps at the fast corner in r09, against the same 32 ps.
+flops on these paths at that arrival. In the sign-off of release 1.1 (r13) the mean arrival from
+the ``clk`` pin was 386.8 ps at the slow corner, 283.9 ps at the typical corner and 227.4 ps at
+the fast corner, and from the ``tck`` pin 372.2 ps, 281.2 ps and 230.2 ps, as in r09. The port
+registers of ``clk`` lay within 21.8 ps of their mean at the slow corner and 16.5 ps at the fast
+corner (sign-off ``clocks``, 32 ps allowed), against 21.7 ps and 16.4 ps in r09. The flow's own
+measure of the same skew reads 23.0 ps at the slow corner and 16.9 ps at the fast corner in r09,
+against the same 32 ps.
 
 Sign-off also wants a buffer between each switching port and the logic behind it. The flow puts
 a ``BUFx4f_ASAP7_75t_L`` of its own beside the pin of every signal port other than the clocks,
-and the repairs keep it. The r09 build has 711 of them. Sign-off ``electrical`` passed 37 of 37
-items in r09 and found no port that meets logic directly. The 32 ``s_axis_tkeep`` inputs reach
+and the repairs keep it. The r09 build has 711 of them, and the ECO moved or removed none. Sign-off
+``electrical`` passed 37 of 37 items in r09 and in r13 and found no port that meets logic
+directly. The 32 ``s_axis_tkeep`` inputs reach
 no cell, because the byte count comes from ``tuser``, so they have no buffer.
 
 
@@ -213,15 +219,16 @@ The block is an L, a box ``4u`` wide and ``3u`` high without its northeast quart
 
 The TX MAC's FIFO macros of the same port take the quarter and abut the block along its two inner
 edges, which carry no pins. The final DEF of r09 has no row, cell, wire, via or power shape in the
-quarter, so the chip may use every layer there. Over the L itself the block routes signals on M1
+quarter, and the ECO added its cells and wires inside the L, so the chip may use every layer
+there. Over the L itself the block routes signals on M1
 to M7 and its power mesh on M8 and M9, so the chip routes nothing across it.
 
 
 Pins
 ----
 
-The pin positions are those of the final DEF of r09, in um from the southwest corner, taken at
-the centre of each pin.
+The pin positions are those of the final DEF of r09, which the ECO kept, in um from the southwest
+corner, taken at the centre of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -297,17 +304,17 @@ place the block so that its bumps fall on them.
      - Value
      - Source
    * - Workload power (``test=workload``, typical corner, 0.7 V)
-     - 126.8 mW, estimate
-     - r09 sign-off ``power``
+     - 126.9 mW, estimate
+     - r13 sign-off ``power`` of release 1.1 (126.8 mW in r09)
    * - of which the twenty SRAMs
      - 67.0 mW, estimate
-     - r09 sign-off ``power``
+     - r13 sign-off ``power``
    * - Current per rail at the workload
      - 181 mA, estimate
-     - 126.8 mW / 0.7 V
+     - 126.9 mW / 0.7 V
    * - Current per rail at 1.25 times the workload
-     - 226 mA, estimate
-     - 181 mA x 1.25
+     - 227 mA, estimate
+     - 181.3 mA x 1.25
    * - Mean current per bump at the workload
      - VDD 8.6 mA, VSS 10.1 mA, estimate
      - 21 and 18 bumps
@@ -327,7 +334,7 @@ may use what is left for the package and the bumps, rail by rail.
 
    * - Case
      - Limit
-     - Block (r09)
+     - Block (r13, release 1.1)
      - Left for the top
    * - VDD, workload
      - 2.4%
@@ -346,9 +353,9 @@ may use what is left for the package and the bumps, rail by rail.
      - 0.26%, project's own estimate (``make shift-ir``)
      - 2.74%
 
-The workload rows come from sign-off ``ir`` of r09, which passed on both rails, and the scan shift
-rows from ``make shift-ir`` on the same layout in the 1.0.1 build (run r11), at 13.9 mW, with the
-layout tool's power and drop analysis.
+The workload rows come from sign-off ``ir`` of release 1.1 in r13, which passed on both rails with
+the same figures as r09, and the scan shift rows from the shift-mode drop of ``make signoff`` on the
+release 1.1 layout in r13, at 13.9 mW, with the layout tool's power and drop analysis.
 
 
 Placing the two instances
@@ -430,12 +437,15 @@ Test access
      - 0
      - capture at 0.64 ns
 
-The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of 994 to 995 flops in r09.
+The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of 994 to 995 flops in r09. The
+ECO added no flop and changed no chain, and the shift simulation of r13 passed all 24 chains of its
+final netlist.
 ``scan_mode = 1`` holds the TAP in reset, so BIST cannot run during scan.
 
 Each instance has its own TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``), which the chip's
-TAP must reach, for example in a chain. Both instances return the same IDCODE, 0x04D5_0001, so
-the chip tells them apart by their place in the chain. ``tdo`` is driven low outside the shift
+TAP must reach, for example in a chain. Both instances return the same IDCODE, 0x04D5_0001, in
+every release, so the chip tells them apart by their place in the chain, and software tells the
+releases apart by ``VERSION``. ``tdo`` is driven low outside the shift
 states and has no output enable. The MPATX TAP and BIST programming note gives the instructions,
 the BIST sequence, the chains and the simulations that show them working.
 
@@ -443,9 +453,11 @@ the BIST sequence, the chains and the simulations that show them working.
 Views
 -----
 
-``make views`` builds the hand-off views from the final routed database into
-``build/mpatx/views``. The views are built, not kept in the repository. In r09 they were built
-from the release layout, and ``make views-check`` read each of them back.
+``make eco-views`` builds the hand-off views of release 1.1 from the ECO's final database into
+``build/mpatx_eco/views`` and reads each of them back, and ``make views`` and ``make views-check``
+do the same for release 1.0.1 into ``build/mpatx/views``. The views are built, not kept in the
+repository. The views of release 1.1 were built and read back from a build whose final DEF and netlist
+are byte for byte those that r13 signed off, and those of 1.0.1 in r09.
 
 .. list-table::
    :header-rows: 1
@@ -490,18 +502,19 @@ from the release layout, and ``make views-check`` read each of them back.
 Sign-off coverage
 -----------------
 
-The whole sign-off run of r10 ended ``SIGNOFF PASS``. It passed 28 checks: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions and goals. Frozen, antenna, rebuilt, levels, faults and record had nothing to judge
-(record because the run wrote the recorded figures). Nothing is listed as open in
-``signoff/pending``. The release run on commit 6efaf78 (``signoff run --release``) then passed 29
-checks on the same build, ``record`` among them, and every figure equals r10's.
+In r13, ``make signoff`` in a clean checkout of commit 7f9b5e8 rebuilt both releases and ended
+``SIGNOFF PASS`` at both. Release 1.1 (``signoff/mpatx_eco.toml``) passed 29 checks: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions and goals. Release 1.0.1 (``signoff/mpatx.toml``) passed
+the same checks but frozen, 28 in all. Antenna, rebuilt, levels, faults and record had nothing to
+judge at either (record because the run wrote the recorded figures), and frozen had nothing to
+judge at 1.0.1. Nothing is listed as open in ``signoff/pending``.
 
-r09 had passed 26 of these on the same layout and failed two. ``crossings`` passed 13 of 14
-items, because the static entry for the TAP's BIST control (``u_tap.control``) named capture
-alone while ``scan_en`` is timed in shift. The entry names shift too since commit c836df6.
-``record`` failed because that run was made without ``--record``.
+Release 1.0 was signed off in r10 by the same 28 checks, and its release run on commit 6efaf78
+passed 29, ``record`` among them. r09 had failed ``crossings`` (the static entry for the TAP's
+BIST control named capture alone while ``scan_en`` is timed in shift, fixed in commit c836df6)
+and ``record`` (run without ``--record``).
 
 What a pass does not cover:
 
@@ -509,17 +522,20 @@ What a pass does not cover:
   power, the drop and the timing that rest on it are estimates.
 - ``drc`` judged 128 of the die's 638 windows in r09, a sample that another seed draws anew.
   109,638 markers in 14 rules that stock ASAP7 blocks also break were not judged, and the SRAMs
-  were taken as their LEF pins. Runs of ``drc`` alone on the r09 layout with seeds 2 and 3 judged
-  128 more windows each and passed, with 106,000 and 104,658 markers in 16 such rules left
-  unjudged.
+  were taken as their LEF pins. On the ECO's layout in r13 it judged 128 windows and left
+  109,632 such markers unjudged. Runs of ``drc`` alone on the r09 layout with seeds 2 and 3
+  judged 128 more windows each and passed, with 106,000 and 104,658 markers in 16 such rules
+  left unjudged. No other seed was run on the ECO's layout.
 - ASAP7 has no LVS deck. ``lvs`` traced the GDS's metal and vias to the cells' pins and found no
   open or short, but extracted no device, and the SRAMs were taken as their LEF pins.
 - The PDK has no antenna rules, so antenna was not checked.
 - ``gatesim``, ``equiv`` and ``rtl`` hold ``scan_en`` and ``scan_mode`` at 0 and leave
   ``scan_out`` out. The chains are simulated on the final netlist by ``make scan-check``, which
-  passed all 24 in r09. ``rtl`` compared 905 of its 74,466 points by 64 random runs of 20,000
-  cycles rather than by proof. The project's equivalence proof (``make equivalence``) found the
-  final netlist equivalent to the RTL in r09, with ``scan_en`` at 0.
+  passed all 24 in r09, and on the ECO's by ``make eco-signoff-own``, which passed all 24 in r13.
+  ``rtl`` compared 905 of its 74,466 points in r09, and 903 on the patched RTL in r13, by random
+  runs of 20,000 cycles rather than by proof. The project's equivalence proofs, with ``scan_en``
+  at 0, found the final netlist equivalent to the RTL in r09 (``make equivalence``) and the ECO's
+  final netlist equivalent to the patched RTL (``make eco-equivalence``, run r13).
 - ``crossings`` takes ``scan_en`` and every ``scan_in`` as 0, so it does not search the paths
   along the chains. It took the BIST control as static on the reason given, without checking it.
 - ``gatesim`` ran without cell delays.

@@ -18,6 +18,15 @@ Figures below name their source. Cycle counts are derived from the RTL at the fr
 7cf22e2) and checked against sign-off's gate-level runs of run r09. Chain and layout figures come
 from the r09 build of the release layout (``make signoff`` in a clean checkout of commit 0caf5eb).
 
+The note holds for every release, revision 2 (release 1.1) included. The ECO of release 1.1
+changes the context banks and the ``VERSION`` register only. It moves no placed cell and leaves
+every TAP, BIST and scan element as it was (sign-off ``frozen``), and IDCODE reads the same value
+in every release, so software tells the releases apart by ``VERSION`` (revision 0x02 in release
+1.1). Run r13, ``make signoff`` in a clean checkout of commit 7f9b5e8, ran the simulations of the
+last section on the ECO's final netlist. The BIST run times of the table below, the failing run's
+fail map and address and the 261 cycles after an abort came out as in r09, and the shift
+simulation passed all 24 chains.
+
 
 Instructions
 ------------
@@ -59,7 +68,7 @@ Data registers
 IDCODE
 ~~~~~~
 
-IDCODE reads 0x04D5_0001. Both instances of the NIC return the same value.
+IDCODE reads 0x04D5_0001 in every release. Both instances of the NIC return the same value.
 
 .. list-table::
    :header-rows: 1

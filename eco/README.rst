@@ -18,5 +18,8 @@ into the routed database of release 1.0.1 without moving a start cell (``flow/ec
 and fills and streams the result like the frozen design. ``signoff/mpatx_eco.toml`` signs it
 off, with ``eco/design.json`` naming the patched copy, and ``make eco-signoff-own`` runs the
 project's own checks on it.
+
 ``make eco-views`` builds the hand-off views of the changed layout and reads them back, as
-``make views-check`` does for the frozen design.
+``make views-check`` does for the frozen design. ``make eco-equivalence`` proves the changed
+layout netlist equal to the patched RTL, and ``make eco-equivalence-bad`` shows that proof failing
+against the frozen RTL.

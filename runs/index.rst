@@ -36,3 +36,6 @@ Records
   byte-for-byte comparison with release 1.0, and its release run.
 - ``r12_eco_11_build.rst``: the release 1.1 ECO on the routed database of 1.0.1, its netlist
   difference, repair, timing and the checks run so far.
+- ``r13_signoff_11.rst``: the clean-checkout ``make signoff`` of release 1.0.1 and the release
+  1.1 ECO, the bench's build time, the new bench cases, hand mutants of the ECO's lines and its
+  equivalence proof.

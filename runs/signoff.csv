@@ -18,3 +18,22 @@ mpatx,setup_slack_ns,0.010582
 mpatx,synth_cells,59904
 mpatx,timed_endpoints,220665
 mpatx,wire_length_um,860642
+mpatx_eco,bench_cycles,2400
+mpatx_eco,bench_latency_cycles,16
+mpatx_eco,bench_throughput_gbps,400
+mpatx_eco,bench_traffic_end_ns,1838.4
+mpatx_eco,bench_traffic_start_ns,288.9
+mpatx_eco,cell_area_um2,14810.8
+mpatx_eco,core_area_um2,62675.3
+mpatx_eco,die_area_um2,62831.6
+mpatx_eco,excepted_endpoints,1234
+mpatx_eco,exceptions,14
+mpatx_eco,hold_slack_ns,0.008667
+mpatx_eco,max_delays_ns,4.64
+mpatx_eco,multicycles,3
+mpatx_eco,period_ns,0.64
+mpatx_eco,power_mw,126.897
+mpatx_eco,setup_slack_ns,0.008454
+mpatx_eco,synth_cells,59807
+mpatx_eco,timed_endpoints,220665
+mpatx_eco,wire_length_um,862714
