@@ -12,7 +12,7 @@ and BIST programming note.
 This is revision 2 of the note, for release 1.1. Release 1.1 is an ECO on the routed database of
 release 1.0.1. It changes how a resent segment is judged against the enables and reads revision
 0x02 in ``VERSION``, and it keeps the ports, pins, pin order, outline and every placed cell of
-1.0.1 (sign-off ``frozen``). What the ECO did not change keeps its figures from run r09, the first
+1.0.1 but seven logic cells that it removed (sign-off ``frozen``). What the ECO did not change keeps its figures from run r09, the first
 build of the release layout (``make signoff`` in a clean checkout of commit 0caf5eb, RTL
 7cf22e2). Timing, power and drop come from run r13, ``make signoff`` in a clean checkout of commit
 7f9b5e8, which signed off both release 1.0.1 and release 1.1 (Sign-off coverage below). Each
@@ -509,7 +509,9 @@ placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slac
 electrical, sdc, constrained, exceptions and goals. Release 1.0.1 (``signoff/mpatx.toml``) passed
 the same checks but frozen, 28 in all. Antenna, rebuilt, levels, faults and record had nothing to
 judge at either (record because the run wrote the recorded figures), and frozen had nothing to
-judge at 1.0.1. Nothing is listed as open in ``signoff/pending``.
+judge at 1.0.1. Nothing is listed as open in ``signoff/pending``. The release run of
+release 1.1 on commit 2eb9f0c (``signoff run signoff/mpatx_eco.toml --release``) then passed 30
+checks, ``record`` among them, and every figure but the simulator's run time equals r13's.
 
 Release 1.0 was signed off in r10 by the same 28 checks, and its release run on commit 6efaf78
 passed 29, ``record`` among them. r09 had failed ``crossings`` (the static entry for the TAP's

@@ -134,6 +134,18 @@ rows already there, and the 19 of ``mpatx_eco`` are new. The excerpt of the ECO'
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS mpatx_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/mpatx_eco.toml --release`` on commit 2eb9f0c, which adds the recorded
+figures, in the same clean checkout and build (01:12 to 01:56) gave::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mpatx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its 133 figures equal those of the run above but one, the simulator's run time (8.2 s against
+10.7 s). Release 1.1 is therefore commit 2eb9f0c.
+
 The two mutant survivors are those of release 1.0.1 (r09's 29 and 104; the draw numbers the
 second 103 here), with the proofs of r09 that the ports cannot show them.
 
