@@ -223,6 +223,17 @@ linked in a test top, and the netlist with parasitics and constraints at each co
 of its own (worst setup +4.9 ps at the slow corner and hold +9.4 ps at the fast corner in that
 read-back). Each bad case failed.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 04b875e, with HOME unset, passed all five steps in 25
+minutes 14 seconds on this machine (8 threads), the ECO's ``ci-eco`` step and its build and proof
+in ``ci-flow`` among them. The two source sign-offs took about 4 minutes each, mutants 209 s for
+1.0.1 and 194 s for the ECO::
+
+    ci: 5 of 5 steps passed
+    real    25m13.679s
+
 Not run
 -------
 
