@@ -99,17 +99,17 @@ eco-views: $(ECO_BUILD)/final/final.odb $(ECO_BUILD)/final/mpatx.gds $(ECO_BUILD
 # Changed layout netlist, scan stitched, against the patched RTL, with the
 # frozen design's proof and the ECO's own synthesis stages
 eco-equivalence: private SYNTH_DIR := $(ECO_BUILD)/synth
-eco-equivalence: private EQCHECK_DIR = $(shell realpath -m $(ECO_BUILD)/equivalence)
+eco-equivalence: private EQUIVALENCE_DIR = $(shell realpath -m $(ECO_BUILD)/equivalence)
 eco-equivalence: $(ECO_BUILD)/final/final.v $(ECO_BUILD)/synth/mpatx.v
 	@test -d $(SYNTH_DIR)/stages || { echo "eco-equivalence: $(SYNTH_DIR)/stages is missing, so synthesis wrote no stages"; exit 1; }
-	$(call eqcheck_prepare,layout,$(ECO_BUILD)/final/final.v,layout,eco/rtl.patch)
-	$(call eqcheck_run,layout,0)
+	$(call equivalence_prepare,layout,$(ECO_BUILD)/final/final.v,layout,eco/rtl.patch)
+	$(call equivalence_run,layout,0)
 
 # Bad case: the changed netlist against the frozen RTL must not pass
 eco-equivalence-bad: private SYNTH_DIR := $(ECO_BUILD)/synth
-eco-equivalence-bad: private EQCHECK_DIR = $(shell realpath -m $(ECO_BUILD)/equivalence)
+eco-equivalence-bad: private EQUIVALENCE_DIR = $(shell realpath -m $(ECO_BUILD)/equivalence)
 eco-equivalence-bad: $(ECO_BUILD)/final/final.v $(ECO_BUILD)/synth/mpatx.v
 	@echo "eco-equivalence-bad: the changed netlist against the frozen RTL, expected to fail"
-	$(call eqcheck_prepare,bad_frozen_rtl,$(ECO_BUILD)/final/final.v,layout,)
-	$(call eqcheck_run,bad_frozen_rtl,fail)
+	$(call equivalence_prepare,bad_frozen_rtl,$(ECO_BUILD)/final/final.v,layout,)
+	$(call equivalence_run,bad_frozen_rtl,fail)
 	@echo "eco-equivalence-bad: pass"
