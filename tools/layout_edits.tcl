@@ -17,3 +17,18 @@ proc edit_take_netlist {netlist} {
 proc edit_place_and_route {drc_report} {
   return [follow_edits -detailed -route_args [list -output_drc $drc_report]]
 }
+
+# Count the routing rule violations of the design as it stands, without
+# routing; returns the count and writes each with its box to the report
+proc edit_check_routing {drc_report} {
+  detailed_route -check_only -output_drc $drc_report
+  set count 0
+  set file [open $drc_report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
