@@ -291,3 +291,6 @@ FORCE:
 
 # Functional ECO of the frozen layout
 include eco/eco.mk
+
+# Spare cells and decoupling cells of release 1.2
+include spare/spare.mk
