@@ -9,18 +9,4 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(IMAGE_DEF)
 
 # Hide the supply nets so that the cells show
-set options [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
-
-# Mark the cells of a spare plan, with the signal wires hidden
-if {[info exists ::env(IMAGE_MARKS)]} {
-  set plan [open $::env(IMAGE_MARKS)]
-  foreach line [split [read $plan] \n] {
-    set fields [split $line \t]
-    if {[lindex $fields 0] eq "cell"} {
-      gui::highlight_inst [lindex $fields 1] 0
-    }
-  }
-  close $plan
-  lappend options -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false}
-}
-save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_PNG)
+save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(IMAGE_PNG)

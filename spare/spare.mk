@@ -107,9 +107,9 @@ spare-signoff-own: $(SPARE_BUILD)/final/final.v $(SPARE_BUILD)/final/mpatx.def s
 spare-views: $(SPARE_BUILD)/final/final.odb $(SPARE_BUILD)/final/mpatx.gds $(SPARE_BUILD)/final/mpatx.def
 	$(MAKE) views-check FINAL_DIR=$(SPARE_BUILD)/final VIEWS_DIR=$(SPARE_BUILD)/views
 
-# Layout picture with the spare clusters marked
+# Picture of the spare clusters among the registers and macros
 .PHONY: spare-picture
 spare-picture: $(SPARE_BUILD)/final/spare_clusters.png
 
-$(SPARE_BUILD)/final/spare_clusters.png: $(SPARE_BUILD)/final/mpatx.def $(SPARE_BUILD)/plan/spare_plan.tsv flow/image.tcl
-	IMAGE_DEF=$(SPARE_BUILD)/final/mpatx.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 IMAGE_MARKS=$(SPARE_BUILD)/plan/spare_plan.tsv $(IMAGE) > $(@D)/image.log 2>&1
+$(SPARE_BUILD)/final/spare_clusters.png: $(SPARE_BUILD)/final/mpatx.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(SPARE_BUILD)/final/mpatx.def --lef $(SPARE_LEFS) --out $@
