@@ -43,6 +43,36 @@ def read_table(path, columns):
     return rows
 
 
+def read_spare_flops(path):
+    """Spare flops (instances spare_*, masters SDFH*) of a DEF's COMPONENTS section"""
+    if not os.path.isfile(path):
+        fail(f"{path} not found")
+    flops = []
+    section = False
+    complete = False
+    pending = ""
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not section:
+                section = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                complete = not pending
+                break
+            pending += " " + line.strip()
+            if not pending.rstrip().endswith(";"):
+                continue
+            match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", pending)
+            if not match:
+                fail(f"{path}:{number}: unparsed component: {pending.strip()[:120]}")
+            pending = ""
+            if match.group(1).startswith("spare_") and match.group(2).startswith("SDFH"):
+                flops.append((match.group(1), match.group(2)))
+    if not complete:
+        fail(f"{path} has no complete COMPONENTS section")
+    return flops
+
+
 def register_base(instance):
     return re.sub(r"\$.*$", "", instance)
 
@@ -52,6 +82,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the scan stitch")
     parser.add_argument("--nonscan", help="sequential cells left out, written by the scan stitch")
     parser.add_argument("--report", help="write the report here as well")
+    parser.add_argument("--spares", metavar="DEF", help="DEF whose spare flops are listed, and must be on no chain")
     args = parser.parse_args()
 
     rows = read_table(args.chains, COLUMNS)
@@ -142,6 +173,17 @@ def main():
             if not row["reason"].startswith("asynchronous reset"):
                 misses.append(f"{row['instance']} is left out of scan ({row['reason']})")
 
+    spares = []
+    if args.spares:
+        spares = read_spare_flops(args.spares)
+        print(f"scan_report: {len(spares)} spare flops read from {args.spares}")
+        chain_of = {row["instance"]: row["chain"] for row in rows}
+        if not spares:
+            misses.append(f"no spare flops (spare_*, SDFH*) in {args.spares}")
+        for name, master in spares:
+            if name in chain_of:
+                misses.append(f"spare flop {name} is in chain {chain_of[name]}")
+
     report = []
     report.append(f"chains {count}")
     report.append(f"scan_flops {len(seen)}")
@@ -151,6 +193,8 @@ def main():
     report.append(f"lockup_latches {latches}")
     report.append(f"half_cycle_hops {half_cycle}")
     report.append(f"non_scan_flops {len(nonscan) if args.nonscan else 'not given'}")
+    if args.spares:
+        report.append(f"spare_flops {len(spares)} (from {args.spares})")
     report.append("")
     report.append("| chain | flops | latches | first element (um) | last element (um) |")
     report.append("|-------|-------|---------|--------------------|-------------------|")
@@ -161,6 +205,12 @@ def main():
         report.append("|---------------|------|--------|")
         for row in nonscan:
             report.append(f"| {row['instance']} | {row['master']} | {row['reason']} |")
+    if spares:
+        report.append("")
+        report.append("| spare flop | cell | chain |")
+        report.append("|------------|------|-------|")
+        for name, master in spares:
+            report.append(f"| {name} | {master} | {chain_of.get(name, 'none, spare')} |")
     report.append("")
     for miss in misses:
         report.append(f"miss: {miss}")
