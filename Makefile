@@ -294,3 +294,4 @@ include eco/eco.mk
 
 # Spare cells and decoupling cells of release 1.2
 include spare/spare.mk
+include spare/check.mk
