@@ -4,9 +4,9 @@ SIGNOFF_CONFIG := signoff/mpatx.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 CI_PASSED = $(BUILD)/ci-passed.txt
-CI_STEPS := ci-sources ci-eco ci-flow ci-early ci-own
+CI_STEPS := ci-sources ci-eco ci-flow ci-spare ci-early ci-own
 
-.PHONY: ci ci-start $(CI_STEPS) ci-eco signoff signoff-own shift-ir
+.PHONY: ci ci-start $(CI_STEPS) signoff signoff-101 signoff-11 signoff-own shift-ir
 
 ECO_CI_CHECKS := lock,design,bench,mutants
 
@@ -45,6 +45,13 @@ ci-flow:
 	$(MAKE) eco-final eco-equivalence
 	@echo "ci-flow: final, flow-gate, equivalence, eco-final, eco-equivalence" >> $(CI_PASSED)
 
+# The release 1.2 stage on the ECO's database, its equivalence proof and
+# the spare-fabric check with its bad cases
+ci-spare:
+	@echo "ci: spare cells and decap cells on the ECO's database"
+	$(MAKE) spare-final spare-equivalence spare-check
+	@echo "ci-spare: spare-final, spare-equivalence, spare-check" >> $(CI_PASSED)
+
 # Constraints and taps on the placed database
 ci-early:
 	@echo "ci: early sign-off on the placed database"
@@ -57,13 +64,17 @@ ci-own:
 	$(MAKE) check-floorplan scan-check reset-xcheck metrics bumps-check
 	@echo "ci-own: check-floorplan, scan-check, reset-xcheck, metrics, bumps-check" >> $(CI_PASSED)
 
-# Rebuild every stage of the frozen design and of the ECO, and run both
-# whole sign-offs and the project's own checks on both layouts
-signoff: final signoff-own eco-final eco-signoff-own eco-equivalence
-	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	  signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
-	  exit $$status
+# Rebuild every stage that release 1.2 is built from, run the project's own
+# checks and the equivalence proof on its layout, and its whole sign-off
+signoff: final eco-final spare-final spare-signoff-own spare-equivalence
+	signoff run $(SPARE_CONFIG) -j $(THREADS) --record
+
+# Whole sign-offs of the earlier releases, each with its own checks
+signoff-101: final signoff-own
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+
+signoff-11: eco-final eco-signoff-own eco-equivalence
+	signoff run $(ECO_CONFIG) -j $(THREADS) --record
 
 signoff-own: ci-own shift-ir
 
