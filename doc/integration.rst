@@ -9,15 +9,15 @@ outline leaves free. Both instances use the same views. The ports and packet for
 the MPATX interface, the design in the MPATX specification, and the test access in the MPATX TAP
 and BIST programming note.
 
-This is revision 2 of the note, for release 1.1. Release 1.1 is an ECO on the routed database of
-release 1.0.1. It changes how a resent segment is judged against the enables and reads revision
-0x02 in ``VERSION``, and it keeps the ports, pins, pin order, outline and every placed cell of
-1.0.1 but seven logic cells that it removed (sign-off ``frozen``). What the ECO did not change keeps its figures from run r09, the first
-build of the release layout (``make signoff`` in a clean checkout of commit 0caf5eb, RTL
-7cf22e2). Timing, power and drop come from run r13, ``make signoff`` in a clean checkout of commit
-7f9b5e8, which signed off both release 1.0.1 and release 1.1 (Sign-off coverage below). Each
+This is revision 3 of the note, for release 1.2. Release 1.2 adds spare cells for later
+metal-only changes and decap cells to the routed database of release 1.1 (Spare cells below). It
+keeps the ports, pins, pin order, outline, clock tree, logic and every placed cell of 1.1, which in
+turn kept those of 1.0.1 but seven logic cells that its ECO removed (sign-off ``frozen``). Release
+1.1 changed how a resent segment is judged against the enables and reads revision 0x02 in
+``VERSION``. What neither change touched keeps its figures from run r09, the first build of the
+release layout (``make signoff`` in a clean checkout of commit 0caf5eb, RTL 7cf22e2). Timing,
+power and drop come from run r14, the sign-off of release 1.2 (Sign-off coverage below). Each
 figure names its source.
-
 
 Clocks and resets
 -----------------
@@ -181,18 +181,19 @@ is launched on the falling edge of ``tck`` and its budget counts from that edge.
 offload engine should drive it from a flop.
 
 Because the budgets count from the mean arrival at the port registers, the chip must clock its
-flops on these paths at that arrival. In the sign-off of release 1.1 (r13) the mean arrival from
-the ``clk`` pin was 386.8 ps at the slow corner, 283.9 ps at the typical corner and 227.4 ps at
-the fast corner, and from the ``tck`` pin 372.2 ps, 281.2 ps and 230.2 ps, as in r09. The port
-registers of ``clk`` lay within 21.8 ps of their mean at the slow corner and 16.5 ps at the fast
-corner (sign-off ``clocks``, 32 ps allowed), against 21.7 ps and 16.4 ps in r09. The flow's own
+flops on these paths at that arrival. In the sign-off of release 1.2 (r14) the mean arrival from
+the ``clk`` pin was 386.9 ps at the slow corner, 283.9 ps at the typical corner and 227.5 ps at
+the fast corner, and from the ``tck`` pin 372.2 ps, 281.2 ps and 230.2 ps, as in r09 and r13. The
+port registers of ``clk`` lay within 22.1 ps of their mean at the slow corner and 16.6 ps at the
+fast corner (sign-off ``clocks``, 32 ps allowed), against 21.8 ps and 16.5 ps in r13 and 21.7 ps
+and 16.4 ps in r09. The flow's own
 measure of the same skew reads 23.0 ps at the slow corner and 16.9 ps at the fast corner in r09,
 against the same 32 ps.
 
 Sign-off also wants a buffer between each switching port and the logic behind it. The flow puts
 a ``BUFx4f_ASAP7_75t_L`` of its own beside the pin of every signal port other than the clocks,
-and the repairs keep it. The r09 build has 711 of them, and the ECO moved or removed none. Sign-off
-``electrical`` passed 37 of 37 items in r09 and in r13 and found no port that meets logic
+and the repairs keep it. The r09 build has 711 of them, and neither change moved or removed one.
+Sign-off ``electrical`` passed 37 of 37 items in r09, r13 and r14 and found no port that meets logic
 directly. The 32 ``s_axis_tkeep`` inputs reach
 no cell, because the byte count comes from ``tuser``, so they have no buffer.
 
@@ -305,10 +306,10 @@ place the block so that its bumps fall on them.
      - Source
    * - Workload power (``test=workload``, typical corner, 0.7 V)
      - 126.9 mW, estimate
-     - r13 sign-off ``power`` of release 1.1 (126.8 mW in r09)
+     - r14 sign-off ``power`` of release 1.2 (126.9 mW in r13, 126.8 mW in r09)
    * - of which the twenty SRAMs
      - 67.0 mW, estimate
-     - r13 sign-off ``power``
+     - r14 sign-off ``power``
    * - Current per rail at the workload
      - 181 mA, estimate
      - 126.9 mW / 0.7 V
@@ -334,7 +335,7 @@ may use what is left for the package and the bumps, rail by rail.
 
    * - Case
      - Limit
-     - Block (r13, release 1.1)
+     - Block (r14, release 1.2)
      - Left for the top
    * - VDD, workload
      - 2.4%
@@ -353,9 +354,10 @@ may use what is left for the package and the bumps, rail by rail.
      - 0.26%, project's own estimate (``make shift-ir``)
      - 2.74%
 
-The workload rows come from sign-off ``ir`` of release 1.1 in r13, which passed on both rails with
-the same figures as r09, and the scan shift rows from the shift-mode drop of ``make signoff`` on the
-release 1.1 layout in r13, at 13.9 mW, with the layout tool's power and drop analysis.
+The workload rows come from sign-off ``ir`` of release 1.2 in r14, which passed on both rails with
+the same figures as r09 and r13, and the scan shift rows from the shift-mode drop of
+``make spare-signoff-own`` on the release 1.2 layout in r14, at 14.0 mW, with the layout tool's power and drop
+analysis. The decap cells have no Liberty view and add nothing to either.
 
 
 Placing the two instances
@@ -437,9 +439,9 @@ Test access
      - 0
      - capture at 0.64 ns
 
-The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of 994 to 995 flops in r09. The
-ECO added no flop and changed no chain, and the shift simulation of r13 passed all 24 chains of its
-final netlist.
+The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of 994 to 995 flops in r09.
+Neither change added a flop to a chain or changed one, and the shift simulation of r14 passed all
+24 chains of the release 1.2 netlist. Its 186 spare flops are on no chain.
 ``scan_mode = 1`` holds the TAP in reset, so BIST cannot run during scan.
 
 Each instance has its own TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``), which the chip's
@@ -450,14 +452,83 @@ states and has no output enable. The MPATX TAP and BIST programming note gives t
 the BIST sequence, the chains and the simulations that show them working.
 
 
+Spare cells
+-----------
+
+Release 1.2 carries 93 clusters of spare cells in the base layers, for a later change that keeps
+them and touches only the metal above the cells. Of these, 88 lie on a diagonal lattice of 15 um
+over both arms of the L, and five stand near the outline and in one SRAM channel, where the
+lattice left a register too far. Every register lies within 21.6 um of a cluster's centre and
+within 23.7 um of every cell of one cluster (run r14). ``make spare-picture`` draws them with the
+registers and macros (``runs/r14_spare_clusters.png``), and ``make spare-plan`` writes
+``build/mpatx_spare/plan/spare_plan.tsv``, which lists every cluster's centre and every cell's
+place and tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 24 30
+
+   * - Instances of cluster ``cNNN``
+     - Cell
+     - Inputs
+     - Tie net
+   * - ``spare_cNNN_sdfh_0``, ``_1``
+     - ``SDFHx1``
+     - CLK, D, SE, SI
+     - ``spare_cNNN_lo0``
+   * - ``spare_cNNN_icg_0``
+     - ``ICGx1``
+     - CLK, ENA, SE
+     - ``spare_cNNN_lo0``
+   * - ``spare_cNNN_nand2_0``, ``_1``
+     - ``NAND2x1``
+     - A, B
+     - ``spare_cNNN_hi``
+   * - ``spare_cNNN_nor2_0``, ``_1``
+     - ``NOR2x1``
+     - A, B
+     - ``spare_cNNN_lo1``
+   * - ``spare_cNNN_ao21_0``, ``spare_cNNN_oa21_0``
+     - ``AO21x1``, ``OA21x2``
+     - A1, A2, B
+     - ``spare_cNNN_lo1``
+   * - ``spare_cNNN_xor2_0``
+     - ``XOR2x2``
+     - A, B
+     - ``spare_cNNN_lo1``
+   * - ``spare_cNNN_inv1_0``, ``_1``, ``spare_cNNN_inv4_0``, ``spare_cNNN_buf2_0``
+     - ``INVx1``, ``INVx4``, ``BUFx2``
+     - A
+     - ``spare_cNNN_lo1``
+   * - ``spare_cNNN_tielo_0``, ``_1``, ``spare_cNNN_tiehi_0``
+     - ``TIELOx1``, ``TIEHIx1``
+     - none
+     - drive ``lo0``, ``lo1`` and ``hi``
+
+All spare cells are RVT. Their outputs (Y, QN, GCLK) are open. To use a spare cell, you take the
+input's wire off its tie net and route the new signal to the pin, and you route the output to its
+loads. An input that the change leaves unused stays on its tie, and an input that must sit at the
+other level moves to the other tie of the cluster. A spare flop needs its CLK on a leaf net of the
+``clk`` tree near the cluster, and the clock tree's skew and hold must then be checked again. A
+spare flop stays off the scan chains unless the change also restitches a chain, so a flop used
+without that is not tested by scan.
+
+The cell pins are on M1, inside the cells' layouts, and the supply grid has rails on M1 and M2 and
+straps on M5 to M9. A metal-only change may therefore touch the signal wires on M2 to M7 and the vias V1
+to V6 that join them and the pins. It must leave the cells, their M1, the decap cells and the fill,
+and the supply grid as they are. In sign-off, such a change keeps ``base_layers`` in its ``[frozen]``
+table against the release 1.2 DEF. The spare cells are held by no ``dont_touch``, so a flow that
+repairs timing must be kept off them.
+
+
 Views
 -----
 
-``make eco-views`` builds the hand-off views of release 1.1 from the ECO's final database into
-``build/mpatx_eco/views`` and reads each of them back, and ``make views`` and ``make views-check``
-do the same for release 1.0.1 into ``build/mpatx/views``. The views are built, not kept in the
-repository. The views of release 1.1 were built and read back from a build whose final DEF and netlist
-are byte for byte those that r13 signed off, and those of 1.0.1 in r09.
+``make spare-views`` builds the hand-off views of release 1.2 from its final database into
+``build/mpatx_spare/views`` and reads each of them back, and ``make eco-views`` and ``make views``
+with ``make views-check`` do the same for releases 1.1 and 1.0.1. The views are built, not kept in
+the repository. The views of release 1.2 were built and read back in r14 from the layout that it
+signed off, those of 1.1 in r13 and those of 1.0.1 in r09.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +539,7 @@ are byte for byte those that r13 signed off, and those of 1.0.1 in r09.
      - Content
    * - Layout
      - ``mpatx.gds``
-     - the final stage's merged GDS with filler cells. The twenty ``fakeram_256x64`` cells are
+     - the final stage's merged GDS with spare, decap and filler cells. The twenty ``fakeram_256x64`` cells are
        empty, because the PDK has no layout for the SRAM, so the chip's merge must supply it.
    * - Abstract
      - ``mpatx.lef``
@@ -502,8 +573,15 @@ are byte for byte those that r13 signed off, and those of 1.0.1 in r09.
 Sign-off coverage
 -----------------
 
-In r13, ``make signoff`` in a clean checkout of commit 7f9b5e8 rebuilt both releases and ended
-``SIGNOFF PASS`` at both. Release 1.1 (``signoff/mpatx_eco.toml``) passed 29 checks: lock,
+In r14, ``signoff run signoff/mpatx_spare.toml --record`` on the release 1.2 layout ended
+``SIGNOFF PASS`` with 29 checks passed: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. Its
+``frozen`` kept the clock tree and logic of release 1.1 as well, apart from the spare cells. Runs
+of ``drc`` alone with seeds 2 and 3 judged 128 more windows each (r14).
+
+In r13, ``make signoff`` in a clean checkout of commit 7f9b5e8 rebuilt releases 1.0.1 and 1.1 and
+ended ``SIGNOFF PASS`` at both. Release 1.1 (``signoff/mpatx_eco.toml``) passed 29 checks: lock,
 design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
 electrical, sdc, constrained, exceptions and goals. Release 1.0.1 (``signoff/mpatx.toml``) passed
@@ -527,18 +605,24 @@ What a pass does not cover:
   were taken as their LEF pins. On the ECO's layout in r13 it judged 128 windows and left
   109,632 such markers unjudged. Runs of ``drc`` alone on the r09 layout with seeds 2 and 3
   judged 128 more windows each and passed, with 106,000 and 104,658 markers in 16 such rules
-  left unjudged. No other seed was run on the ECO's layout.
+  left unjudged. No other seed was run on the ECO's layout. On the release 1.2 layout the
+  default seed left 110,464 such markers unjudged, and seeds 2 and 3 passed on
+  128 other windows each, with 106,841 and 105,793 such markers unjudged.
 - ASAP7 has no LVS deck. ``lvs`` traced the GDS's metal and vias to the cells' pins and found no
   open or short, but extracted no device, and the SRAMs were taken as their LEF pins.
 - The PDK has no antenna rules, so antenna was not checked.
 - ``gatesim``, ``equiv`` and ``rtl`` hold ``scan_en`` and ``scan_mode`` at 0 and leave
   ``scan_out`` out. The chains are simulated on the final netlist by ``make scan-check``, which
   passed all 24 in r09, and on the ECO's by ``make eco-signoff-own``, which passed all 24 in r13.
-  ``rtl`` compared 905 of its 74,466 points in r09, and 903 on the patched RTL in r13, by random
+  The release 1.2 netlist passed all 24 in r14 (``make spare-signoff-own``).
+  ``rtl`` compared 905 of its 74,466 points in r09, and 903 on the patched RTL in r13 and r14, by random
   runs of 20,000 cycles rather than by proof. The project's equivalence proofs, with ``scan_en``
   at 0, found the final netlist equivalent to the RTL in r09 (``make equivalence``) and the ECO's
-  final netlist equivalent to the patched RTL (``make eco-equivalence``, run r13).
+  final netlist equivalent to the patched RTL (``make eco-equivalence``, run r13), as it did the
+  release 1.2 netlist (``make spare-equivalence``, run r14).
 - ``crossings`` takes ``scan_en`` and every ``scan_in`` as 0, so it does not search the paths
   along the chains. It took the BIST control as static on the reason given, without checking it.
 - ``gatesim`` ran without cell delays.
 - The drop in scan shift is the project's own estimate, not a sign-off figure.
+- The decap cells have no Liberty view, so their capacitance and leakage are in no timing, power
+  or drop figure.

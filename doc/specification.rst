@@ -874,6 +874,97 @@ reason in the constraints). On the release layout ``scan_en`` reaches its last S
 it changes at the port, with +766 ps of setup slack at the slow corner (run r09). The shift mode has
 +643.6 ps of setup slack at the slow corner and +8.7 ps of hold slack at the fast corner (run r10).
 
+Spare cells and decoupling cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the base layers hold a fabric of spare cells for changes that keep them (metal-only
+changes), and decap cells in the free sites. Both were added to the routed database of release 1.1
+without moving a cell of it.
+
+The spare cells stand in clusters. The clusters lie on a diagonal lattice, 15 um apart in each
+direction on alternate lattice rows, so that no point of the L is more than 15 um from a lattice
+site. A site that falls on a macro moves to the nearer side of the macros there, and a site with
+no room for a compact cluster moves up to 15 um to where there is room. A cluster's place is the
+centre of its cells, and every register must lie within 25 um (Manhattan) of one, and within 25 um
+of every cell of one. Clusters are therefore added, each with its cells as near the register as the
+free sites allow, while a register lies more than 24 um from every cell of every cluster. The
+spare area must lie between 1% and 2% of the cell area of release 1.1.
+
+Each cluster holds the cells that a late fix most often needs, all of types that the design already
+uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - a missing pipeline stage or state bit, in the design's own scan flop
+   * - ``ICGx1``
+     - 1
+     - a changed clock enable, in the design's own clock gate
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small function, or an inverter with one input left tied
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - an AND-OR or OR-AND term in one stage, as decode and enable fixes need
+   * - ``XOR2x2``
+     - 1
+     - a polarity or parity fix, or a controlled inverter
+   * - ``INVx1``, ``INVx4``
+     - 2 and 1
+     - a polarity fix, and a stronger driver for a longer wire
+   * - ``BUFx2``
+     - 1
+     - a repeater or a hold delay
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 2 and 1
+     - the ties of the cluster's inputs
+
+Every spare cell is RVT, the flavour of most of the design's cells, because a metal-only change
+cannot change a cell's threshold. The NAND2 inputs are tied high and all other inputs low, so each
+gate sits at a known output and a gate with one input freed is an inverter or a buffer. One low tie
+serves the flops and the clock gate (clock, scan enable, data and scan input), the other the gates,
+and the high tie the NAND2 inputs. Outputs are left open. The spare flops and clock gates are on no
+scan chain and no clock tree. The spare cells are named ``spare_<cluster>_<function>_<n>`` and the
+tie nets ``spare_<cluster>_lo0``, ``spare_<cluster>_lo1`` and ``spare_<cluster>_hi``, with clusters
+``c000`` to ``c092``. The integration notes say how a change uses them.
+
+The fabric of release 1.2 (run r14):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Release 1.2
+   * - Clusters (lattice sites, added)
+     - 93 (88, 5)
+   * - Cells per cluster, of which ties
+     - 17, 3
+   * - Spare and tie cells
+     - 1,581
+   * - Spare area
+     - 192.5 um2, 1.30% of the 14,810.8 um2 of cells of release 1.1
+   * - Lattice pitch
+     - 15 um
+   * - Worst register-to-cluster distance, to the centre
+     - 21.6 um
+   * - Worst register distance to every cell of one cluster
+     - 23.7 um
+   * - Widest cluster spread (cell to cluster centre)
+     - 9.7 um, in an SRAM channel; 2.1 um for the median cluster
+
+The free sites that remain take the kit's ``DECAPx10`` to ``DECAPx1`` cells wherever their M1
+clears the routed wires by twice the M1 spacing, in the flavour of the cell west of each gap, as the
+filler has it. Gaps near the clock buffers and in the shifter are counted apart. Filler takes the
+rest: gaps of fewer than four sites, which hold no decap cell. The kit gives the decap cells no
+Liberty view, so their capacitance and leakage are in no timing or power figure.
+
 
 Budgets
 -------

@@ -39,3 +39,6 @@ Records
 - ``r13_signoff_11.rst``: the clean-checkout ``make signoff`` of release 1.0.1 and the release
   1.1 ECO, the bench's build time, the new bench cases, hand mutants of the ECO's lines and its
   equivalence proof.
+- ``r14_release_12.rst``: release 1.2, the spare-cell fabric and decap cells on the routed
+  database of release 1.1, the spare-fabric check, its sign-off and whether release 1.1 kept the
+  clock tree of 1.0.1.

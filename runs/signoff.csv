@@ -37,3 +37,22 @@ mpatx_eco,setup_slack_ns,0.008454
 mpatx_eco,synth_cells,59807
 mpatx_eco,timed_endpoints,220665
 mpatx_eco,wire_length_um,862714
+mpatx_spare,bench_cycles,2400
+mpatx_spare,bench_latency_cycles,16
+mpatx_spare,bench_throughput_gbps,400
+mpatx_spare,bench_traffic_end_ns,1838.4
+mpatx_spare,bench_traffic_start_ns,288.9
+mpatx_spare,cell_area_um2,15003.4
+mpatx_spare,core_area_um2,62675.3
+mpatx_spare,die_area_um2,62831.6
+mpatx_spare,excepted_endpoints,1234
+mpatx_spare,exceptions,14
+mpatx_spare,hold_slack_ns,0.008666
+mpatx_spare,max_delays_ns,4.64
+mpatx_spare,multicycles,3
+mpatx_spare,period_ns,0.64
+mpatx_spare,power_mw,126.902
+mpatx_spare,setup_slack_ns,0.008473
+mpatx_spare,synth_cells,59807
+mpatx_spare,timed_endpoints,220665
+mpatx_spare,wire_length_um,864220
