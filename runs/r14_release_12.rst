@@ -193,6 +193,19 @@ spare flops and 93 spare clock gates, on tie nets, and the 186 logic changes are
 or short on 86,423 nets, and ``bench``, ``coverage`` (99.5% lines, 96.4% branches) and
 ``mutants`` (29 of 30 and 19 of 20, the survivors of r13) are those of release 1.1's RTL.
 
+Release run and CI
+------------------
+
+``signoff run signoff/mpatx_spare.toml --release -j 8`` on commit defceec, which records this run,
+ended **SIGNOFF PASS** with 30 checks passed, ``record`` 21 of 21 among them. Of its 133 figures
+only the simulator's run time differs from the recorded run's.
+
+``.ci/run`` in a fresh clone of commit 4d4b34f, with HOME unset, passed 6 of 6 steps in 30 min
+28 s, the new ``ci-spare`` among them, while the release run shared the machine for its last
+17 minutes. Its build from an empty folder gave the same final DEF of release 1.2, byte for byte,
+as the one signed off here (and the same one of release 1.1). The commits after 4d4b34f change
+only documents and records.
+
 Clock tree of release 1.1
 -------------------------
 
