@@ -206,6 +206,13 @@ only the simulator's run time differs from the recorded run's.
 as the one signed off here (and the same one of release 1.1). The commits after 4d4b34f change
 only documents and records.
 
+``make signoff`` in a clean checkout of commit defceec, with an empty build folder, HOME unset and
+8 threads, ran from 08:10 to 08:55 (45 minutes) and exited 0. It rebuilt release 1.0.1 from its
+RTL, the release 1.1 ECO and the release 1.2 stages, ran ``make spare-signoff-own`` (all passed)
+and the equivalence proof (exit 0), and ended **SIGNOFF PASS** with 29 checks passed. Its final
+DEFs of releases 1.0.1 and 1.2 equal those signed off here, byte for byte, and of its 133 figures
+only the simulator's run time differs.
+
 Clock tree of release 1.1
 -------------------------
 
@@ -234,9 +241,6 @@ Other checks
 Not run
 -------
 
-- ``make signoff`` did not run from a clean checkout. The stages of release 1.2 ran in the build
-  folder that holds the release 1.0.1 and 1.1 databases of r13, and CI rebuilds all three from
-  an empty folder.
 - No metal-only change was tried on the fabric, so the way to use a spare flop (its clock on a
   leaf of the tree, then timing again) rests on the integration notes alone.
 - The decap cells' capacitance and leakage are in no figure, since the kit has no Liberty view of
