@@ -52,6 +52,20 @@ define equivalence_prepare
 	  --budget $(if $(3),$(EQCHECK_BUDGET_LAYOUT),$(EQCHECK_BUDGET_SYNTH)) -o $(EQUIVALENCE_DIR)/$(1)/job.yaml
 endef
 
+# $(call equivalence_prepare_netlists,NAME,GOLDEN,NETLIST): a layout netlist
+# against a synthesized netlist of the same RTL, both with cells of the
+# libraries. Scan enable is held low and the scan outputs come off both.
+define equivalence_prepare_netlists
+	@eqcheck --version | grep -q '$(EQCHECK_VERSION)' || { echo "eqcheck $(1): eqcheck is not version $(EQCHECK_VERSION)"; exit 1; }
+	rm -rf $(EQUIVALENCE_DIR)/$(1)
+	mkdir -p $(EQUIVALENCE_DIR)/$(1)/in
+	python3 $(EQCHECK_JOB) strip-ports --netlist $(2) --port scan_out -o $(EQUIVALENCE_DIR)/$(1)/in/golden.v
+	python3 $(EQCHECK_JOB) strip-ports --netlist $(3) --port scan_out --drop-unconnected -o $(EQUIVALENCE_DIR)/$(1)/in/mpatx_net.v
+	python3 $(EQCHECK_JOB) job --work $(EQUIVALENCE_DIR)/$(1) --golden in/golden.v --netlist in/mpatx_net.v --liberty $(EQCHECK_LIBERTY) \
+	  $(addprefix --clock ,$(EQCHECK_CLOCKS)) --constant scan_en=0 --threads $(EQCHECK_THREADS) \
+	  --budget $(EQCHECK_BUDGET_LAYOUT) -o $(EQUIVALENCE_DIR)/$(1)/job.yaml
+endef
+
 # $(call equivalence_run,NAME,EXIT): fails unless eqcheck exits with EXIT, or
 # with anything but 0 where EXIT is "fail"
 define equivalence_run
