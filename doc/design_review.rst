@@ -262,7 +262,7 @@ interface's wording, each fixed there.
      - low
      - The row on a resend of a closed connection before its command gives either outcome, as
        the row on a resend and its command does.
-     - no bench case: the outcome is free, and the bench sends no resend before its command
+     - ``+test=command_order``, which accepts either outcome
    * - R5-2
      - A command accepted after ``OP_TEARDOWN`` and its resend 3 cycles later: the lookup comes
        before the entry is queued, so the resend is dropped and the entry stays. The section

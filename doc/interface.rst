@@ -4,7 +4,7 @@ MPATX interface
 
 MPATX takes DDP segments and configuration packets on one AXI4-Stream input, takes retransmit
 commands on a valid/ready port, and sends FPDUs and responses on one AXI4-Stream output. All of
-these ports are synchronous to ``clk``. This document describes release 1.1 and gives what you see
+these ports are synchronous to ``clk``. This document describes release 1.2.1 and gives what you see
 at the ports, the formats of the packets and registers, and the outcome wherever two requests meet
 on one connection, record or resource. How the FPDU is built from a segment is given in the MPATX
 specification, section Framing, and the reference model follows it.
@@ -483,13 +483,15 @@ Registers are 32 bits wide and reset by ``rst_n`` only.
      - ``CONTROL``
      - RW
      - 0x0000_0003
-     - bit 0 ``tx_enable``, bit 1 ``err_rsp_enable``. Bits 31:2 read 0 and ignore writes.
-       ``err_rsp_enable`` gates only ``EV_SEGMENT_DROPPED``.
+     - bit 0 ``tx_enable``, bit 1 ``err_rsp_enable``, bit 2 ``drop_seen``. Bits 31:3 read 0 and
+       ignore writes. ``err_rsp_enable`` gates only ``EV_SEGMENT_DROPPED``. ``drop_seen`` is
+       set in each cycle in which ``DROP_COUNT`` counts a drop, and cleared by a write of
+       ``CONTROL`` with bit 2 = 1 (see below). A write with bit 2 = 0 leaves it as it is.
    * - 0x01
      - ``VERSION``
      - RO
-     - ``{16'h4D50, 8'h02, INSERT_SLOTS[7:0]}``, 0x4D50_0204 at four slots
-     - bits 31:16 part number, bits 15:8 revision (0x02 in release 1.1), bits 7:0
+     - ``{16'h4D50, 8'h03, INSERT_SLOTS[7:0]}``, 0x4D50_0304 at four slots
+     - bits 31:16 part number, bits 15:8 revision (0x03 in release 1.2.1), bits 7:0
        ``INSERT_SLOTS``
    * - 0x10
      - ``FPDU_COUNT``
@@ -515,6 +517,21 @@ Registers are 32 bits wide and reset by ``rst_n`` only.
 
 The counters wrap at 2^32. A write to a read-only or unknown address, or a read of an unknown one,
 changes nothing and is answered with ``ST_BAD_REGISTER`` and reply data 0.
+
+``CONTROL.drop_seen`` tells software whether any segment was dropped since it last cleared the
+bit, without reading ``DROP_COUNT`` twice:
+
+- It is set in the cycle in which ``DROP_COUNT`` counts a drop: any drop that the counter counts,
+  of a new or a resent segment, for any status, whether or not a response is sent for it.
+- An ``OP_WRITE_REG`` of ``CONTROL`` with bit 2 = 1 clears it. A write with bit 2 = 0 leaves it.
+  Bits 1:0 of the same write set ``tx_enable`` and ``err_rsp_enable`` as always, so software
+  that clears the bit writes the enables it wants with it (for example 0x0000_0007 to clear it
+  with both enables on).
+- When a drop is counted in the cycle in which a clearing write takes effect, the bit stays set,
+  so no drop is lost between a read and the clearing write.
+- ``rst_n`` resets it to 0, so ``CONTROL`` still resets to 0x0000_0003. A BIST run keeps it, as it
+  keeps the counters.
+- The response to a write of ``CONTROL`` carries reply data 0, as for any write.
 
 
 Responses
@@ -622,6 +639,14 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
    * - Counter read among traffic
      - Events of packets accepted before the read may be missing from the value if they are still
        inside the block (an FPDU is counted when its last beat leaves). Free.
+   * - Read of ``CONTROL`` among traffic
+     - ``drop_seen`` follows the rule of a counter read: the drop of a segment accepted before
+       the read may be missing from the bit if the segment is still inside the block. Free.
+   * - Write of ``CONTROL`` with bit 2 = 1 among traffic
+     - The drop of a segment accepted after the write sets the bit again. The drop of a segment
+       accepted before the write may be counted before the write takes effect, and is then
+       cleared by it, or after it, and then sets the bit again. Free. A drop counted in the cycle
+       in which the write takes effect leaves the bit set.
    * - Retransmit command and the record writes of its connection
      - A command accepted after the first beat of the FPDU it names has left on ``m_axis`` finds
        that FPDU's record, from the SRAM or from a pending write. If a later segment of the
@@ -665,11 +690,23 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
      - The resend is dropped with ``ST_DISABLED``. The command queues an entry. A resend held in
        the input stage (for example while the datapath has no credit) can still reach its lookup
        after the entry is queued and free it, as the row on a resend and its command gives, so the
-       entry may be freed by that resend or stay until it is freed otherwise. Free.
+       entry may be freed by that resend or stay until it is freed otherwise. Free. The entry
+       stays if the command is accepted after the resend's first beat has left the input stage,
+       which the ports show as the row on configuration packets and commands below gives.
    * - ``OP_SETUP``, ``OP_TEARDOWN`` or ``OP_DISCARD`` and a command of the same connection
      - Every entry queued by a command accepted before the packet, or in the same cycle, is freed,
-       including the entry of a command still being processed, which then queues nothing. For a
-       command accepted later, the entry may be freed or kept. Free.
+       including the entry of a command still being processed, which then queues nothing. A
+       command accepted later loses its entry too if it is accepted no later than the cycle in
+       which the packet's first beat leaves the input stage, and keeps it if it is accepted in any
+       later cycle. A first beat that is not held leaves in the cycle after it is accepted, so a
+       command accepted two or more cycles after the packet keeps its entry. A held beat (see the
+       row on input stalls) can wait for any number of cycles, and ``s_axis_tready`` stays high
+       while the beat waits for credit with nothing behind it, so the ports do not show when it
+       leaves. A command keeps its entry for certain if it is accepted in or after either of two
+       cycles: any cycle with ``s_axis_tready`` high that comes after the transfer of the input
+       beat that follows the packet's first beat, or the cycle in which the packet's reply is
+       transferred on ``m_axis``. For a command accepted after the packet and before the first of
+       these, the entry may be freed or kept. Free.
    * - Command decision in the same cycle as a discard or a resend lookup
      - The command counts first. A discard of its connection leaves nothing queued, and a resend
        that frees the entry the command reuses leaves it freed.
@@ -717,6 +754,18 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
 
 The TAP instructions are IDCODE, BYPASS, BIST_CTRL and BIST_STATUS. Their registers are laid out in
 the MPATX TAP and BIST programming note.
+
+
+Differences from release 1.2
+----------------------------
+
+Releases 1.1 and 1.2 have no ``drop_seen``: ``CONTROL`` bits 31:2 read 0 and ignore writes, so
+software must read ``DROP_COUNT`` twice to learn whether a segment was dropped between the reads.
+``VERSION`` reads revision 0x02 (0x4D50_0204 at four slots). Ports, packet formats, timing and
+every other outcome are the same in releases 1.1, 1.2 and 1.2.1, so you can tell them apart by the
+revision field of ``VERSION``. Release 1.2 adds only spare and decap cells to the layout of
+release 1.1, and release 1.2.1 makes this change in the metal layers of release 1.2, with spare
+cells.
 
 
 Differences from release 1.0

@@ -11,8 +11,10 @@ resent byte for byte. It runs at 1.5625 GHz (0.64 ns), which is 400 Gb/s at one 
 The block is one flat level, ``mpatx``, in ASAP7, with twenty ``fakeram_256x64`` SRAMs, full
 scan, clock gating and a memory BIST that an IEEE 1149.1 TAP controls. The ports, fields, opcodes,
 registers and response codes are listed in the MPATX interface, which also gives the outcome of
-each case in which two requests meet. This is the plan of release 1.1, which differs from release
-1.0 only in that a resent segment is checked against the enables (section Retransmission).
+each case in which two requests meet. This is the plan of release 1.2.1. It differs from release
+1.0 in that a resent segment is checked against the enables (section Retransmission, release 1.1),
+in the spare and decap cells of its layout (section Spare cells and decoupling cells, release 1.2),
+and in the sticky drop flag ``CONTROL.drop_seen`` (section Drop flag, release 1.2.1).
 
 
 Normal operation
@@ -218,24 +220,51 @@ gate level beside it and no path from a new start point. These costs are estimat
 synthesis or timing run has been made with the change. A resend now takes a read of its context
 bank, which delays a write-buffer drain of that bank by a cycle, as any segment does.
 
+Drop flag
+~~~~~~~~~
+
+Release 1.2.1 adds ``CONTROL`` bit 2, ``drop_seen``, which the MPATX interface defines (section
+Registers). It is one register in the register block, beside ``tx_enable`` and
+``err_rsp_enable``:
+
+- Its set term is the drop event that clocks ``DROP_COUNT``: the stage 4 register that the context
+  banks load with every drop of a new or resent segment (``op3_valid & op_drop``). The flag and the
+  counter are updated at the same clock edge, so the flag is set in the cycle in which the counter
+  counts, and a read that sees the new count sees the flag.
+- Its clear term is the stage 3 write of ``CONTROL`` (``write & is_control``, the enable of the
+  two existing bits) with bit 2 of the register data, ``tdata[34]`` of the packet's first beat.
+- The set term wins over the clear term, and ``rst`` (the synchronized core reset) wins over both.
+- The read multiplexer puts the flag on bit 2 of the reply when the read select of ``CONTROL`` is
+  set, so the reply is taken from flops alone, as for the other bits.
+- The ``VERSION`` constant changes from revision 0x02 to 0x03.
+
+This costs one register and five gates, and the release makes it in the metal layers of release
+1.2 with spare cells (section Spare cells and decoupling cells). The register is on a scan chain.
+
 Command timing
 ~~~~~~~~~~~~~~
 
-A command accepted in cycle ``c0`` is granted its record bank in ``c1``, or in ``c2`` when the
-record-write buffer is nearly full. The SRAM read follows the grant, and the decision (queue,
-reuse or refusal) is made four cycles after the grant, in ``c5`` or ``c6``. A queued entry is
-seen by resend lookups from ``c6`` or ``c7``. The lookup of a resend is made two cycles after its
-first beat is accepted, or later when the input stage holds the beat. A resend is therefore sure
-to find an entry queued by a command that was accepted at least 8 cycles before the resend's
-first beat. For a resend that comes closer to its command, or before it, either outcome can occur.
+A command accepted in cycle ``c0`` is granted its record bank in ``c1``, or up to two cycles
+later while record writes drain to that bank. The SRAM read follows the grant, and the decision
+(queue, reuse or refusal) is made five cycles after the grant, in ``c6`` to ``c8``. A queued entry
+is seen by resend lookups from the cycle after the decision. The input stage sends a first beat
+to the context banks in the cycle after it is accepted, or later when it holds the beat for lack
+of credit or while the context banks stall the input. The lookup of a resend is made in the cycle
+after its first beat is sent. A resend is therefore sure to find an entry queued by a command that
+was accepted at least 8 cycles before the resend's first beat. For a resend that comes closer to
+its command, or before it, either outcome can occur.
 
-A configuration packet's discard acts two cycles after its first beat is accepted. It frees the
-queued entries of its connection and cancels the command in process if that command names the same
-connection and was accepted before the discard acts. When a command's decision falls in the same
-cycle as a discard of its connection, or as a resend lookup that frees the entry the command
-reuses, the command counts first, and the discard or the resend leaves the entry freed.
-``rtx_ready`` rises again two cycles after the decision, so the port takes at most one command
-in 7 cycles.
+A configuration packet's discard (made by ``OP_SETUP``, ``OP_TEARDOWN`` and ``OP_DISCARD``) also
+acts in the cycle after the packet's first beat is sent, which is two cycles after the beat is
+accepted when the input stage does not hold it. It frees the queued entries of its connection and
+cancels the command in process if that command names the same connection. A command is in process
+from the cycle after its acceptance to its decision. The discard therefore removes the entry of
+every command of its connection accepted up to the cycle in which the first beat is sent, and of
+none accepted later. The MPATX interface gives this bound at the ports (section Where requests
+meet). When a command's decision falls in the same cycle as a discard of its connection, or as a
+resend lookup that frees the entry the command reuses, the command counts first, and the discard
+or the resend leaves the entry freed. ``rtx_ready`` rises again two cycles after the decision, so
+the port takes at most one command in 8 cycles.
 
 Rules for the offload engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
