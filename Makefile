@@ -295,3 +295,11 @@ include eco/eco.mk
 # Spare cells and decoupling cells of release 1.2
 include spare/spare.mk
 include spare/check.mk
+
+# Metal-only change of release 1.2.1 on the spare fabric
+include metal/metal.mk
+
+include metal/check.mk
+
+# Hand mutants of release 1.2.1
+include metal/mutants.mk

@@ -1,0 +1,153 @@
+# MPATX release 1.2.1 sign-off configuration
+include = ["signoff/mpatx.limits.toml", "signoff/mpatx.bumps.toml"]
+design = "metal/design.json"
+patience = 3
+
+# The build folder of the metal-only change, with its patched RTL and its
+# synthesis, which is the reference of equiv
+[vars]
+build = "build/mpatx_metal"
+
+[files]
+synth = "$build/synth/mpatx.v"
+def = "$build/final/mpatx.def"
+gds = "$build/final/mpatx.gds"
+
+# Functional, memory BIST, scan shift and scan capture
+[[mode]]
+name = "func"
+sdc = ["constraints/mpatx_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mpatx_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpatx_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mpatx_capture.sdc"]
+
+# Context and snapshot banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["$build/source/tb/mpatx_tb_pkg.sv", "$build/source/tb/fakeram_256x64.sv"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power over the sustained traffic of the workload run
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
+# Scan lockup latches between clock branches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches keep scan shift correct where a chain passes between clock branches or between clk and tck"
+
+# Reverse handshake budgets, set by the specification (Budgets, Timing)
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func", "mbist", "shift", "capture"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "rtx_ready"
+modes = ["func", "mbist", "shift", "capture"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func", "mbist", "shift", "capture"]
+input_pct = [0, 45]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Core reset into its synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.request"]
+reason = "rst_n is asynchronous to clk; reset_sync takes both edges through two flops"
+
+# BIST start from the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.control"]
+to = ["u_mbist.u_start_sync.meta"]
+reason = "the start bit of BIST_CTRL crosses from tck to clk through sync_2ff"
+
+# BIST mask from the TAP
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.control"]
+to = ["u_mbist.background", "u_mbist.pending"]
+reason = "the mask stays in BIST_CTRL while start is high, and the sequencer takes it only at launch, a tick of its state clock gate that follows the synchronized start"
+
+# BIST start and mask in capture and shift
+[[crossing]]
+scheme = "static"
+from = ["u_tap.control"]
+modes = ["capture", "shift"]
+reason = "scan_mode = 1 holds the TAP and its BIST control register in reset in capture and shift, so start and mask stay 0 and the sequencer stays blocked; shift now times scan_en, so its functional paths are searched there too"
+
+# BIST done to the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.bist_done"]
+reason = "done crosses from clk to tck through sync_2ff"
+
+# BIST results to the TAP
+[[crossing]]
+scheme = "qualified"
+from = ["u_context_banks.g_bank[*].u_ram.bist_fail", "u_context_banks.g_bank[*].u_ram.bist_fail_addr", "u_mbist.bist_pass", "u_snapshot_store.g_bank[*].u_sram.bist_fail", "u_snapshot_store.g_bank[*].u_sram.bist_fail_addr"]
+to = ["u_tap.dr_shift"]
+reason = "results are held from the end of a run until the next start, and BIST_STATUS captures them only while the synchronized done is high"
+
+# Segment length sets the byte count
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep"]
+reason = "the header leads the FPDU, so the byte count comes from the segment length in tuser on the first beat; tkeep carries the same count and is not read"
+
+# Release 1.2.1 changes only the metal above the cells of release 1.2: its
+# cells, their places, the clock tree and the layers that the change leaves
+[frozen]
+start = "build/mpatx_spare/final/mpatx.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_c054_sdfh_0"]
+reason = "release 1.2.1 is a metal-only change that connects spare cells of release 1.2 on M2 to M7 and the vias V1 to V6. M1 is not kept, because each V1 via that the change adds or removes has its bottom enclosure on M1, while no M1 wire changes (make metal-layers). The spare flop that holds CONTROL.drop_seen joins a leaf net of the clk tree, so it is excepted from clock_tree by name"
+
+# Frozen figures of the change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
