@@ -82,7 +82,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the scan stitch")
     parser.add_argument("--nonscan", help="sequential cells left out, written by the scan stitch")
     parser.add_argument("--report", help="write the report here as well")
-    parser.add_argument("--spares", metavar="DEF", help="DEF whose spare flops are listed, and must be on no chain")
+    parser.add_argument("--spares", metavar="DEF", help="DEF whose spare flops are listed, on a chain or on none")
     args = parser.parse_args()
 
     rows = read_table(args.chains, COLUMNS)
@@ -180,9 +180,8 @@ def main():
         chain_of = {row["instance"]: row["chain"] for row in rows}
         if not spares:
             misses.append(f"no spare flops (spare_*, SDFH*) in {args.spares}")
-        for name, master in spares:
-            if name in chain_of:
-                misses.append(f"spare flop {name} is in chain {chain_of[name]}")
+        # A spare flop that a metal change has stitched in counts on its chain
+        stitched = [name for name, master in spares if name in chain_of]
 
     report = []
     report.append(f"chains {count}")
@@ -194,7 +193,7 @@ def main():
     report.append(f"half_cycle_hops {half_cycle}")
     report.append(f"non_scan_flops {len(nonscan) if args.nonscan else 'not given'}")
     if args.spares:
-        report.append(f"spare_flops {len(spares)} (from {args.spares})")
+        report.append(f"spare_flops {len(spares) - len(stitched)} on no chain, {len(stitched)} on a chain (from {args.spares})")
     report.append("")
     report.append("| chain | flops | latches | first element (um) | last element (um) |")
     report.append("|-------|-------|---------|--------------------|-------------------|")

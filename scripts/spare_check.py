@@ -145,6 +145,27 @@ def read_chains(path):
     return instances
 
 
+def read_used(path):
+    """Spare cells that the edit list of a metal change connects"""
+    if not os.path.isfile(path):
+        raise Fatal(f"edit list {path} not found")
+    used = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 4 or not all(fields):
+                raise Fatal(f"{path}:{number}: unparsed edit: {line[:120]}")
+            instance = fields[0].lstrip("\\")
+            if instance.startswith("spare_"):
+                used.add(instance)
+    if not used:
+        raise Fatal(f"the edit list {path} names no spare cell")
+    return used
+
+
 def read_def(path, label, keep, nets):
     """Stream a DEF once: components, and with NETS the nets and special nets
     that touch a spare cell. KEEP(name, master) says which components keep
@@ -284,11 +305,14 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain file")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--max-distance", type=float, default=25.0, help="worst register-to-cluster distance, um")
+    parser.add_argument("--used", metavar="EDITS", help="edit list of a metal change, whose spare cells are judged as used")
     parser.add_argument("--report", help="write the report here as well")
     args = parser.parse_args()
 
     report = [f"def {args.def_file}", f"plan {args.plan}", f"start {args.start}", f"chains {args.chains}",
               f"lef {' '.join(args.lef)}"]
+    if args.used:
+        report.append(f"used {args.used}")
     fails = []
     try:
         run(args, report, fails)
@@ -324,6 +348,9 @@ def run(args, report, fails):
     say(f"{len(macros)} macros in {len(args.lef)} LEF files")
     chained = read_chains(args.chains)
     say(f"{len(chained)} chain elements in {args.chains}")
+    used = read_used(args.used) if args.used else set()
+    if args.used:
+        say(f"{len(used)} spare cells named in {args.used}")
 
     # Standard-cell area of the start
     start = read_def(args.start, "start", lambda name, master: False, nets=False)
@@ -400,6 +427,9 @@ def run(args, report, fails):
         fail(f"clusters of the plan not in the DEF: {' '.join(missing[:10])}")
     if extra:
         fail(f"clusters in the DEF not in the plan: {' '.join(extra[:10])}")
+    for name in sorted(used - set(spare_of)):
+        fail(f"the edit list names {name}, which is not a spare cell of the DEF")
+    used = {name for name in used if name in spare_of and spare_of[name][1] not in TIES}
 
     # Pins of the spare cells from the LEF
     def pins(name, direction):
@@ -427,10 +457,24 @@ def run(args, report, fails):
                 if instance not in masters:
                     fail(f"net {net} names {instance}, which is not a component")
 
-    # Every spare net, once: a tie net of one cluster, or a spare output alone
+    # Every spare net, once: a net of the change that holds only used cells,
+    # a tie net of one cluster, or a spare output alone
     tie_nets = 0
     lone_outputs = 0
+    change_nets = 0
     for net, (connections, use) in sorted(design["nets"].items()):
+        if all(instance in used for instance, pin in connections if instance.startswith("spare_")):
+            change_nets += 1
+            if net in POWER_NETS:
+                fail(f"used spare cells are on the supply net {net} in NETS")
+            if use == "CLOCK":
+                unclocked = [f"{instance}/{pin}" for instance, pin in connections
+                             if instance in used and CLOCKED.get(spare_of[instance][1]) != pin]
+                if unclocked:
+                    fail(f"net {net} with USE CLOCK holds used spare pins other than clock pins: {' '.join(unclocked[:4])}")
+            elif use not in (None, "SIGNAL"):
+                fail(f"net {net} with USE {use} holds used spare cells")
+            continue
         own = {spare_of[instance][0] for instance, pin in connections if instance in spare_of}
         if use == "CLOCK":
             fail(f"net {net} with USE CLOCK holds spare cells: "
@@ -440,7 +484,8 @@ def run(args, report, fails):
         if net in POWER_NETS:
             fail(f"spare cells are on the supply net {net} in NETS")
         spare_outputs = [(instance, pin) for instance, pin in connections
-                         if instance in spare_of and spare_of[instance][1] not in TIES and direction(instance, pin) == "OUTPUT"]
+                         if instance in spare_of and spare_of[instance][1] not in TIES and instance not in used
+                         and direction(instance, pin) == "OUTPUT"]
         if spare_outputs:
             if len(connections) > 1:
                 fail(f"spare output {spare_outputs[0][0]}/{spare_outputs[0][1]} is on net {net} with {len(connections) - 1} other pins")
@@ -478,16 +523,41 @@ def run(args, report, fails):
         if info is None or info["use"] not in ("POWER", "GROUND"):
             fail(f"{instance}/{pin} is on the special net {net}")
 
-    # Every spare input held by a tie, every output alone or unconnected
+    def on_tie_net(net):
+        connections, use = design["nets"][net]
+        return TIE_NET.match(net) or any(spare_of.get(instance, ("", ""))[1] in TIES and direction(instance, pin) == "OUTPUT"
+                                         for instance, pin in connections)
+
+    # Every spare input held by a tie, every output alone or unconnected.
+    # A used cell has every input off the ties and its output loaded.
     inputs = 0
     outputs_open = 0
     ties_open = []
     clocked = 0
+    used_inputs = 0
     for name, (cluster, function) in sorted(spare_of.items()):
         if function in TIES:
             for pin in pins(name, "OUTPUT"):
                 if (name, pin) not in net_of:
                     ties_open.append(f"{name}/{pin}")
+            continue
+        if name in used:
+            for pin in pins(name, "INPUT"):
+                used_inputs += 1
+                net = net_of.get((name, pin))
+                if net is None:
+                    fail(f"used input {name}/{pin} is unconnected")
+                elif on_tie_net(net):
+                    fail(f"used input {name}/{pin} is on the tie net {net}")
+            for pin in pins(name, "OUTPUT"):
+                net = net_of.get((name, pin))
+                if net is None:
+                    fail(f"used output {name}/{pin} is unconnected")
+                    continue
+                loads = [(instance, load) for instance, load in design["nets"][net][0]
+                         if (instance, load) != (name, pin) and direction(instance, load) in ("INPUT", "INOUT", "PORT")]
+                if not loads:
+                    fail(f"used output {name}/{pin} is on net {net}, which has no load")
             continue
         for pin in pins(name, "INPUT"):
             inputs += 1
@@ -508,10 +578,12 @@ def run(args, report, fails):
                     fail(f"spare clock pin {name}/{pin} is on net {net} (USE {use or 'SIGNAL'}), not on a tie net of {cluster}")
             if name in chained:
                 fail(f"spare {masters[name]} {name} is in a scan chain of {args.chains}")
-    in_chains = sorted(name for name in chained if name.startswith("spare_"))
+    in_chains = sorted(name for name in chained if name.startswith("spare_") and name not in used)
     if in_chains:
         fail(f"{len(in_chains)} spare_ instances in {args.chains}, the first {in_chains[0]}")
     say(f"{inputs} spare inputs, {tie_nets} tie nets, {outputs_open} spare outputs unconnected, {lone_outputs} on a net of their own")
+    if args.used:
+        say(f"{len(used)} used cells with {used_inputs} inputs, {change_nets} nets that hold only used spare cells")
 
     # Register-to-cluster distance
     cells = collections.defaultdict(list)
@@ -578,14 +650,21 @@ def run(args, report, fails):
     report.append(f"tie_nets {tie_nets}")
     report.append(f"spare_outputs_unconnected {outputs_open}, on a net of their own {lone_outputs}")
     report.append(f"spare_flops_and_clock_gates {clocked}, clock pins checked, checked against {len(chained)} chain elements")
-    report.append(f"clock_nets {design['clock_nets']} (USE CLOCK), none may hold a spare cell")
+    report.append(f"clock_nets {design['clock_nets']} (USE CLOCK), none may hold {'an unused' if args.used else 'a'} spare cell")
     if ties_open:
         report.append(f"note: {len(ties_open)} tie outputs drive nothing, the first {ties_open[0]}")
     if other_sequential:
         report.append("note: sequential cells not counted as registers: "
                       + ", ".join(f"{master} {count}" for master, count in sorted(other_sequential.items())))
-    report.append(f"note: the chain file is the one written at placement, before the spare stage; in this DEF the spare "
-                  f"flops' SI, SE and CLK pins are checked to be on tie nets, which keeps them off every chain")
+    if args.used:
+        report.append(f"used_cells {len(used)} (from {args.used}), {used_inputs} inputs checked off the tie nets, every output checked for a load")
+        report.append(f"change_nets {change_nets} (nets that hold only used spare cells; a used clock pin may be on a USE CLOCK net)")
+        report.append(f"note: a used spare flop may be in {args.chains}; every unused one is checked to be on no chain, "
+                      f"with its SI, SE and CLK pins on tie nets")
+        report.append("not checked here: that the used cells' nets are those of the edit list, and the logic they make")
+    else:
+        report.append(f"note: the chain file is the one written at placement, before the spare stage; in this DEF the spare "
+                      f"flops' SI, SE and CLK pins are checked to be on tie nets, which keeps them off every chain")
     report.append("not checked here: timing, routing and DRC of the tie nets, the supply pins of the spare cells "
                   "(they join VDD and VSS through the special nets' wildcard), the tie level of each input, "
                   "and placement legality")
@@ -596,6 +675,25 @@ def run(args, report, fails):
     for function, master, count in CLUSTER:
         report.append(f"| {function} | {master} | {count} |")
     report.append(f"| total | | {sum(count for _, _, count in CLUSTER)} |")
+
+    # Fabric left after the change
+    if args.used:
+        kinds = [function for function, master, count in CLUSTER if function not in TIES]
+        left = collections.defaultdict(collections.Counter)
+        for name, (cluster, function) in spare_of.items():
+            if function not in TIES and name not in used:
+                left[cluster][function] += 1
+        totals = collections.Counter()
+        report.append("")
+        report.append("spare cells left per cluster, unused cells by kind:")
+        report.append("| cluster | " + " | ".join(kinds) + " | left | used |")
+        report.append("|---------|" + "|".join("-" * (len(kind) + 2) for kind in kinds) + "|------|------|")
+        for cluster in sorted(clusters):
+            row = [left[cluster][kind] for kind in kinds]
+            taken = sum(1 for name in used if spare_of[name][0] == cluster)
+            totals.update(left[cluster])
+            report.append(f"| {cluster} | " + " | ".join(str(value) for value in row) + f" | {sum(row)} | {taken} |")
+        report.append("| total | " + " | ".join(str(totals[kind]) for kind in kinds) + f" | {sum(totals.values())} | {len(used)} |")
 
 
 if __name__ == "__main__":
