@@ -107,3 +107,58 @@ metal-equivalence-bad: $(METAL_BUILD)/final/final.v $(METAL_BUILD)/synth/mpatx.v
 	$(call equivalence_prepare_netlists,bad_release_11,$(ECO_BUILD)/synth/mpatx.v,$(METAL_BUILD)/final/final.v)
 	$(call equivalence_run,bad_release_11,fail)
 	@echo "metal-equivalence-bad: pass"
+
+# Routed layers: every changed shape on M2 to M7 or the vias V1 to V6, and a
+# bad case with one M1 wire added to a changed net
+.PHONY: metal-layers
+METAL_LAYERS = python3 scripts/metal_layers.py --start $(METAL_START)/mpatx.def --layers M2-M7,VIA12-VIA67
+metal-layers: $(METAL_BUILD)/final/mpatx.def $(METAL_START)/mpatx.def scripts/metal_layers.py
+	@mkdir -p $(METAL_BUILD)/layers
+	$(METAL_LAYERS) --final $(METAL_BUILD)/final/mpatx.def --report $(METAL_BUILD)/layers/metal_layers.txt
+	@echo "metal-layers: bad case with an M1 wire on metal_drop_next, expected to fail"
+	awk '/^ *- metal_drop_next / { net = 1 } net && /\+ ROUTED/ { sub(/\+ ROUTED/, "+ ROUTED M1 ( 157005 97785 ) ( 157113 * )\n      NEW"); net = 0 } { print }' \
+	  $(METAL_BUILD)/final/mpatx.def > $(METAL_BUILD)/layers/m1_wire.def
+	@if $(METAL_LAYERS) --final $(METAL_BUILD)/layers/m1_wire.def --report $(METAL_BUILD)/layers/m1_wire.txt > $(METAL_BUILD)/layers/m1_wire.log 2>&1; then \
+	  echo "metal-layers: the bad case passed"; exit 1; fi
+	grep '^metal_layers: FAIL, .* M1 added' $(METAL_BUILD)/layers/m1_wire.log
+	@echo "metal-layers: pass"
+
+# The project's own checks on the release 1.2.1 layout
+.PHONY: metal-signoff-own
+metal-signoff-own: $(METAL_BUILD)/final/final.v $(METAL_BUILD)/final/mpatx.def $(METAL_BUILD)/rtl_patches.patch metal-check metal-layers
+	@echo "metal: scan shift through every chain of the release 1.2.1 netlist"
+	python3 scripts/scan_shift_sim.py --netlist $(METAL_BUILD)/final/final.v --chains $(METAL_CHAINS) --build $(METAL_BUILD)/scan_shift
+	@echo "metal: scan report with the spare flops"
+	python3 scripts/scan_report.py --chains $(METAL_CHAINS) --nonscan $(PLACE_DIR)/scan_nonscan.tsv \
+	  --spares $(METAL_BUILD)/final/mpatx.def --report $(METAL_BUILD)/final/scan_report.txt
+	@echo "metal: reset X check on the patched RTL"
+	python3 scripts/reset_xcheck.py --build $(METAL_BUILD)/reset_xcheck --patch $(METAL_BUILD)/rtl_patches.patch
+	@echo "metal: hold-buffer and SLVT shares of the release 1.2.1 layout"
+	python3 scripts/hold_buffer_share.py --def $(METAL_BUILD)/final/mpatx.def --stage final \
+	  $(foreach list,$(wildcard $(BUILD)/place/hold_inserted_*.txt $(BUILD)/cts/hold_inserted_*.txt $(BUILD)/route/hold_inserted_*.txt $(BUILD)/eco/hold_inserted_*.txt $(ECO_BUILD)/change/hold_inserted_*.txt),--inserted $(call metrics_stage,$(list))/$(patsubst hold_inserted_%.txt,%,$(notdir $(list)))=$(list)) \
+	  --report $(METAL_BUILD)/final/hold_buffer_share.txt
+	python3 scripts/slvt_share.py --def $(METAL_BUILD)/final/mpatx.def --report $(METAL_BUILD)/final/slvt_share.txt
+	@echo "metal: static IR drop in scan shift"
+	IR_MODE=shift IR_DEF=$(METAL_BUILD)/final/mpatx.def IR_OUT=$(METAL_BUILD)/shift_ir $(call run_layout,scripts/shift_ir.tcl) 2>&1 | tee $(METAL_BUILD)/shift_ir.log
+	@echo "metal-signoff-own: pass"
+
+# Hand-off views of the release 1.2.1 layout, built and read back
+.PHONY: metal-views
+metal-views: $(METAL_BUILD)/final/final.odb $(METAL_BUILD)/final/mpatx.gds $(METAL_BUILD)/final/mpatx.def
+	$(MAKE) views-check FINAL_DIR=$(METAL_BUILD)/final VIEWS_DIR=$(METAL_BUILD)/views
+
+# Picture of the used spare cells and the rerouted nets
+.PHONY: metal-picture
+metal-picture: $(METAL_BUILD)/final/metal_change.png
+
+$(METAL_BUILD)/final/metal_change.png: $(METAL_BUILD)/final/mpatx.def $(METAL_BUILD)/edit/metal_counts.txt scripts/metal_picture.py scripts/spare_picture.py
+	python3 scripts/metal_picture.py --def $(METAL_BUILD)/final/mpatx.def --lef $(SPARE_LEFS) --counts $(METAL_BUILD)/edit/metal_counts.txt --out $@
+
+# Worst paths through the changed nets in each mode, at both corners
+.PHONY: metal-paths
+metal-paths: $(foreach mode,$(MODES),$(METAL_BUILD)/paths/paths_$(mode).tsv)
+
+$(METAL_BUILD)/paths/paths_%.tsv: $(METAL_BUILD)/final/final.odb $(METAL_EDITS) flow/metal_paths.tcl
+	@mkdir -p $(@D)
+	MODE=$* STAGE_IN=$(METAL_BUILD)/final/final.odb METAL_EDITS=$(METAL_EDITS) REPORT=$@ \
+	  $(call run_layout,flow/metal_paths.tcl) > $(@D)/paths_$*.log 2>&1

@@ -4,11 +4,12 @@ SIGNOFF_CONFIG := signoff/mpatx.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 CI_PASSED = $(BUILD)/ci-passed.txt
-CI_STEPS := ci-sources ci-eco ci-flow ci-spare ci-early ci-own
+CI_STEPS := ci-sources ci-eco ci-flow ci-spare ci-metal ci-early ci-own
 
-.PHONY: ci ci-start $(CI_STEPS) signoff signoff-101 signoff-11 signoff-own shift-ir
+.PHONY: ci ci-start $(CI_STEPS) signoff signoff-101 signoff-11 signoff-12 signoff-own shift-ir
 
 ECO_CI_CHECKS := lock,design,bench,mutants
+METAL_CI_CHECKS := lock,design,bench
 
 # Everything that a landing must pass. Each step adds its name to the list
 # once it has passed, and the summary counts that list, so a step that did
@@ -52,6 +53,16 @@ ci-spare:
 	$(MAKE) spare-final spare-equivalence spare-check
 	@echo "ci-spare: spare-final, spare-equivalence, spare-check" >> $(CI_PASSED)
 
+# The release 1.2.1 sources and bench, the metal-only stage on the release 1.2
+# database, its equivalence proof, layer check and spare-fabric check with
+# their bad cases, and the hand mutants of the changed RTL lines
+ci-metal: metal-source
+	@echo "ci: sign-off of the release 1.2.1 sources and bench"
+	signoff run $(METAL_CONFIG) --only $(METAL_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci-metal
+	@echo "ci: the metal-only change, its proof and its checks"
+	$(MAKE) metal-final metal-equivalence metal-layers metal-check metal-mutants
+	@echo "ci-metal: signoff --only $(METAL_CI_CHECKS) on release 1.2.1, metal-final, metal-equivalence, metal-layers, metal-check, metal-mutants" >> $(CI_PASSED)
+
 # Constraints and taps on the placed database
 ci-early:
 	@echo "ci: early sign-off on the placed database"
@@ -64,10 +75,10 @@ ci-own:
 	$(MAKE) check-floorplan scan-check reset-xcheck metrics bumps-check
 	@echo "ci-own: check-floorplan, scan-check, reset-xcheck, metrics, bumps-check" >> $(CI_PASSED)
 
-# Rebuild every stage that release 1.2 is built from, run the project's own
+# Rebuild every stage that release 1.2.1 is built from, run the project's own
 # checks and the equivalence proof on its layout, and its whole sign-off
-signoff: final eco-final spare-final spare-signoff-own spare-equivalence
-	signoff run $(SPARE_CONFIG) -j $(THREADS) --record
+signoff: final eco-final spare-final metal-final metal-signoff-own metal-equivalence
+	signoff run $(METAL_CONFIG) -j $(THREADS) --record
 
 # Whole sign-offs of the earlier releases, each with its own checks
 signoff-101: final signoff-own
@@ -75,6 +86,9 @@ signoff-101: final signoff-own
 
 signoff-11: eco-final eco-signoff-own eco-equivalence
 	signoff run $(ECO_CONFIG) -j $(THREADS) --record
+
+signoff-12: spare-final spare-signoff-own spare-equivalence
+	signoff run $(SPARE_CONFIG) -j $(THREADS) --record
 
 signoff-own: ci-own shift-ir
 
