@@ -32,3 +32,20 @@ proc edit_check_routing {drc_report} {
   close $file
   return $count
 }
+
+# Keep nets on a range of routing layers, such as M2-M7, in the routes that
+# follow
+proc edit_keep_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Place the changed cells and route the changed nets globally, without
+# detailed routing; returns overflow, setup and hold on the global routes
+proc edit_route_global {} {
+  return [follow_edits]
+}
+
+# Count the opens, dead ends and loops of the wiring by metal alone
+proc edit_check_wiring {} {
+  return [check_wiring]
+}
