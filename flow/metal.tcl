@@ -124,10 +124,10 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the changed nets on the layers of a metal-only change
-set_net_routing -layers $signal_layers [lmap name $changed_nets {get_nets $name}]
+edit_keep_layers [lmap name $changed_nets {get_nets $name}] $signal_layers
 
 # Time the mapping on the global routes, ahead of detailed routing
-set global [follow_edits]
+set global [edit_route_global]
 puts "metal: global routes, $global"
 report_slack "mapping on global routes"
 # Report the worst paths through each changed net
@@ -226,7 +226,7 @@ foreach name [dict keys $start_wires] {
 # Router markers, antennas, opens and nets left without wire
 set markers [edit_check_routing $out_dir/route_check.rpt]
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [edit_check_wiring]
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
