@@ -39,9 +39,13 @@ def write_job(args):
         f"verilog_design1_top: {quoted(args.top)}",
         f"verilog_design2_top: {quoted(args.top)}",
         f"liberty_files: {listed(args.liberty)}",
-        "mode: replace",
-        "golden_x: free",
     ]
+    # Paired registers name every point that differs, where a free search
+    # ends with no answer on a netlist that differs
+    if args.paired:
+        lines.append("registers: paired")
+    else:
+        lines += ["mode: replace", "golden_x: free"]
     if args.reference_cells:
         lines.append("coarse_cells: true")
     lines.append(f"clock: {listed(args.clock)}")
@@ -131,6 +135,7 @@ def main():
     job.add_argument("--constant", action="append", default=[], metavar="NAME=0|1")
     job.add_argument("--threads", type=int, default=4)
     job.add_argument("--budget", type=int, required=True, help="wall budget in seconds")
+    job.add_argument("--paired", action="store_true", help="pair registers one to one by name")
     job.add_argument("-o", "--output", required=True)
     job.set_defaults(run=write_job)
 

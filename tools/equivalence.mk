@@ -52,9 +52,11 @@ define equivalence_prepare
 	  --budget $(if $(3),$(EQCHECK_BUDGET_LAYOUT),$(EQCHECK_BUDGET_SYNTH)) -o $(EQUIVALENCE_DIR)/$(1)/job.yaml
 endef
 
-# $(call equivalence_prepare_netlists,NAME,GOLDEN,NETLIST): a layout netlist
-# against a synthesized netlist of the same RTL, both with cells of the
-# libraries. Scan enable is held low and the scan outputs come off both.
+# $(call equivalence_prepare_netlists,NAME,GOLDEN,NETLIST,PAIRED): a layout
+# netlist against a synthesized netlist, both with cells of the libraries.
+# Scan enable is held low and the scan outputs come off both. With PAIRED
+# not empty, registers are paired by name, which names each point that
+# differs.
 define equivalence_prepare_netlists
 	@eqcheck --version | grep -q '$(EQCHECK_VERSION)' || { echo "eqcheck $(1): eqcheck is not version $(EQCHECK_VERSION)"; exit 1; }
 	rm -rf $(EQUIVALENCE_DIR)/$(1)
@@ -63,7 +65,14 @@ define equivalence_prepare_netlists
 	python3 $(EQCHECK_JOB) strip-ports --netlist $(3) --port scan_out --drop-unconnected -o $(EQUIVALENCE_DIR)/$(1)/in/mpatx_net.v
 	python3 $(EQCHECK_JOB) job --work $(EQUIVALENCE_DIR)/$(1) --golden in/golden.v --netlist in/mpatx_net.v --liberty $(EQCHECK_LIBERTY) \
 	  $(addprefix --clock ,$(EQCHECK_CLOCKS)) --constant scan_en=0 --threads $(EQCHECK_THREADS) \
-	  --budget $(EQCHECK_BUDGET_LAYOUT) -o $(EQUIVALENCE_DIR)/$(1)/job.yaml
+	  --budget $(EQCHECK_BUDGET_LAYOUT) $(if $(4),--paired) -o $(EQUIVALENCE_DIR)/$(1)/job.yaml
+endef
+
+# $(call equivalence_differs,NAME,PATTERN): fails unless the run named the
+# points that differ and one of them matches PATTERN
+define equivalence_differs
+	grep -E 'points that differ' $(EQUIVALENCE_DIR)/$(1)/eqcheck.out | cut -c1-400 | grep -E '$(2)' \
+	  || { echo "eqcheck $(1): no point that differs matches $(2)"; exit 1; }
 endef
 
 # $(call equivalence_run,NAME,EXIT): fails unless eqcheck exits with EXIT, or
