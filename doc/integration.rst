@@ -9,15 +9,17 @@ outline leaves free. Both instances use the same views. The ports and packet for
 the MPATX interface, the design in the MPATX specification, and the test access in the MPATX TAP
 and BIST programming note.
 
-This is revision 3 of the note, for release 1.2. Release 1.2 adds spare cells for later
-metal-only changes and decap cells to the routed database of release 1.1 (Spare cells below). It
-keeps the ports, pins, pin order, outline, clock tree, logic and every placed cell of 1.1, which in
-turn kept those of 1.0.1 but seven logic cells that its ECO removed (sign-off ``frozen``). Release
-1.1 changed how a resent segment is judged against the enables and reads revision 0x02 in
-``VERSION``. What neither change touched keeps its figures from run r09, the first build of the
-release layout (``make signoff`` in a clean checkout of commit 0caf5eb, RTL 7cf22e2). Timing,
-power and drop come from run r14, the sign-off of release 1.2 (Sign-off coverage below). Each
-figure names its source.
+This is revision 4 of the note, for release 1.2.1. Release 1.2.1 adds the sticky drop flag
+``CONTROL.drop_seen`` and reads revision 0x03 in ``VERSION``, a change made in the metal layers of
+release 1.2 with seven of its spare cells (Spare cells below). It keeps every cell, its place, the
+ports, pins, pin order, outline and clock tree of 1.2, and the layers above M7. Release 1.2 added
+spare cells and decap cells to the routed database of release 1.1 and kept its ports, pins, pin
+order, outline, clock tree, logic and every placed cell, and 1.1 in turn kept those of 1.0.1 but
+seven logic cells that its ECO removed (sign-off ``frozen``). Release 1.1 changed how a resent
+segment is judged against the enables. What no change touched keeps its figures from run r09, the
+first build of the release layout (``make signoff`` in a clean checkout of commit 0caf5eb, RTL
+7cf22e2). Timing, power and drop come from run r15, the sign-off of release 1.2.1 (Sign-off
+coverage below). Each figure names its source.
 
 Clocks and resets
 -----------------
@@ -181,19 +183,19 @@ is launched on the falling edge of ``tck`` and its budget counts from that edge.
 offload engine should drive it from a flop.
 
 Because the budgets count from the mean arrival at the port registers, the chip must clock its
-flops on these paths at that arrival. In the sign-off of release 1.2 (r14) the mean arrival from
+flops on these paths at that arrival. In the sign-off of release 1.2.1 (r15) the mean arrival from
 the ``clk`` pin was 386.9 ps at the slow corner, 283.9 ps at the typical corner and 227.5 ps at
-the fast corner, and from the ``tck`` pin 372.2 ps, 281.2 ps and 230.2 ps, as in r09 and r13. The
+the fast corner, and from the ``tck`` pin 372.2 ps, 281.2 ps and 230.2 ps, as in r09, r13 and r14. The
 port registers of ``clk`` lay within 22.1 ps of their mean at the slow corner and 16.6 ps at the
-fast corner (sign-off ``clocks``, 32 ps allowed), against 21.8 ps and 16.5 ps in r13 and 21.7 ps
+fast corner (sign-off ``clocks``, 32 ps allowed), as in r14, against 21.8 ps and 16.5 ps in r13 and 21.7 ps
 and 16.4 ps in r09. The flow's own
 measure of the same skew reads 23.0 ps at the slow corner and 16.9 ps at the fast corner in r09,
 against the same 32 ps.
 
 Sign-off also wants a buffer between each switching port and the logic behind it. The flow puts
 a ``BUFx4f_ASAP7_75t_L`` of its own beside the pin of every signal port other than the clocks,
-and the repairs keep it. The r09 build has 711 of them, and neither change moved or removed one.
-Sign-off ``electrical`` passed 37 of 37 items in r09, r13 and r14 and found no port that meets logic
+and the repairs keep it. The r09 build has 711 of them, and no change moved or removed one.
+Sign-off ``electrical`` passed 37 of 37 items in r09, r13, r14 and r15 and found no port that meets logic
 directly. The 32 ``s_axis_tkeep`` inputs reach
 no cell, because the byte count comes from ``tuser``, so they have no buffer.
 
@@ -306,10 +308,10 @@ place the block so that its bumps fall on them.
      - Source
    * - Workload power (``test=workload``, typical corner, 0.7 V)
      - 126.9 mW, estimate
-     - r14 sign-off ``power`` of release 1.2 (126.9 mW in r13, 126.8 mW in r09)
+     - r15 sign-off ``power`` of release 1.2.1 (126.9 mW in r14 and r13, 126.8 mW in r09)
    * - of which the twenty SRAMs
      - 67.0 mW, estimate
-     - r14 sign-off ``power``
+     - r15 sign-off ``power``
    * - Current per rail at the workload
      - 181 mA, estimate
      - 126.9 mW / 0.7 V
@@ -335,7 +337,7 @@ may use what is left for the package and the bumps, rail by rail.
 
    * - Case
      - Limit
-     - Block (r14, release 1.2)
+     - Block (r15, release 1.2.1)
      - Left for the top
    * - VDD, workload
      - 2.4%
@@ -354,9 +356,9 @@ may use what is left for the package and the bumps, rail by rail.
      - 0.26%, project's own estimate (``make shift-ir``)
      - 2.74%
 
-The workload rows come from sign-off ``ir`` of release 1.2 in r14, which passed on both rails with
-the same figures as r09 and r13, and the scan shift rows from the shift-mode drop of
-``make spare-signoff-own`` on the release 1.2 layout in r14, at 14.0 mW, with the layout tool's power and drop
+The workload rows come from sign-off ``ir`` of release 1.2.1 in r15, which passed on both rails with
+the same figures as r09, r13 and r14, and the scan shift rows from the shift-mode drop of
+``make metal-signoff-own`` on the release 1.2.1 layout in r15, with the layout tool's power and drop
 analysis. The decap cells have no Liberty view and add nothing to either.
 
 
@@ -440,8 +442,11 @@ Test access
      - capture at 0.64 ns
 
 The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of 994 to 995 flops in r09.
-Neither change added a flop to a chain or changed one, and the shift simulation of r14 passed all
-24 chains of the release 1.2 netlist. Its 186 spare flops are on no chain.
+Releases 1.1 and 1.2 left the chains as they were. Release 1.2.1 puts the spare flop that holds
+``CONTROL.drop_seen`` on chain 6, between ``tx_enable`` and ``err_rsp_enable``, so that chain has
+995 flops and one more inversion. ``make metal-chains`` writes the chain list of release 1.2.1,
+and the shift simulation of r15 passed all 24 chains of its netlist. The other 185 spare flops
+are on no chain.
 ``scan_mode = 1`` holds the TAP in reset, so BIST cannot run during scan.
 
 Each instance has its own TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``), which the chip's
@@ -514,21 +519,48 @@ spare flop stays off the scan chains unless the change also restitches a chain, 
 without that is not tested by scan.
 
 The cell pins are on M1, inside the cells' layouts, and the supply grid has rails on M1 and M2 and
-straps on M5 to M9. A metal-only change may therefore touch the signal wires on M2 to M7 and the vias V1
-to V6 that join them and the pins. It must leave the cells, their M1, the decap cells and the fill,
-and the supply grid as they are. In sign-off, such a change keeps ``base_layers`` in its ``[frozen]``
-table against the release 1.2 DEF. The spare cells are held by no ``dont_touch``, so a flow that
-repairs timing must be kept off them.
+straps on M5 to M9. A metal-only change may therefore touch the signal wires on M2 to M7 and the
+vias V1 to V6 that join them and the pins. Each V1 via has its bottom enclosure on M1, so the M1
+mask changes by the enclosures of the V1 vias that the change adds or removes, but no M1 wire is
+drawn or removed. The change must leave the cells, the decap cells and the fill, the supply grid
+and every layer from V7 up as they are. In sign-off, such a change keeps ``base_layers`` in its
+``[frozen]`` table against the release 1.2 DEF, and ``layers`` with V0, V7 to V9, M8, M9 and Pad.
+M1 cannot be listed there, because the check counts the V1 enclosures as M1 changes. Earlier
+revisions of this note said that M1 stays as it is, which the change of release 1.2.1 showed to be
+wrong for the enclosures. The spare cells are held by no ``dont_touch``, so a flow that repairs
+timing must be kept off them.
+
+Release 1.2.1 made the first change on the fabric. It used seven cells of clusters ``c054`` and
+``c055``, next to the register block, and left 1,295 of the 1,302 spare cells (ties not counted).
+``metal/edits.tsv`` lists its 26 pin moves, and ``make metal-check`` reports the cells left in each
+cluster. The change showed the following:
+
+- Seven gates and a flop of one cluster, with one gate of the next, were enough for a register
+  with set, clear, reset and a read term. Bit 8 of the reply needed no spare cell, because the
+  input that release 1.1 had tied could be moved back.
+- The new register was clocked from the leaf net of its neighbours. Its clock arrives within
+  1 ps of theirs, and the new paths had over 40 ps of hold slack at FF and over 100 ps of setup
+  slack at SS, so no spare buffer was needed as a repeater or a hold delay.
+- The scan enable tree is under ``dont_touch`` in the database. A script must lift it for the one
+  connection of the new register's SE pin and set it again.
+- The router rerouted only the 21 changed nets, three of them tie nets that lost pins, in
+  22 seconds, and changed no shape outside M2 to M7 and V1 to V6 (``make metal-layers``).
+- The scan chain list of the placement no longer describes the netlist once a chain is restitched,
+  so the shift simulation reads the list that ``make metal-chains`` writes from the final DEF.
+- The layout netlist keeps the structure of release 1.1's synthesis, and an equivalence proof
+  against the new RTL guided by that synthesis found no answer. The proof therefore goes through
+  the synthesized netlist of the new RTL (``make metal-equivalence``).
 
 
 Views
 -----
 
-``make spare-views`` builds the hand-off views of release 1.2 from its final database into
-``build/mpatx_spare/views`` and reads each of them back, and ``make eco-views`` and ``make views``
-with ``make views-check`` do the same for releases 1.1 and 1.0.1. The views are built, not kept in
-the repository. The views of release 1.2 were built and read back in r14 from the layout that it
-signed off, those of 1.1 in r13 and those of 1.0.1 in r09.
+``make metal-views`` builds the hand-off views of release 1.2.1 from its final database into
+``build/mpatx_metal/views`` and reads each of them back, and ``make spare-views``,
+``make eco-views`` and ``make views`` with ``make views-check`` do the same for releases 1.2, 1.1
+and 1.0.1. The views are built, not kept in the repository. The views of release 1.2.1 were built
+and read back in r15 from the layout that it signed off, those of 1.2 in r14, those of 1.1 in r13
+and those of 1.0.1 in r09.
 
 .. list-table::
    :header-rows: 1
@@ -573,6 +605,12 @@ signed off, those of 1.1 in r13 and those of 1.0.1 in r09.
 Sign-off coverage
 -----------------
 
+In r15, ``signoff run signoff/mpatx_metal.toml --record`` on the release 1.2.1 layout ended
+``SIGNOFF PASS`` with the same 29 checks as r14 below. Its ``frozen`` kept the ports, pins, pin
+order, outline, placement, base layers and clock tree of release 1.2, apart from the new sink of
+the clock tree, and the layers V0, V7 to V9, M8, M9 and Pad, and its ``goals`` held cells added,
+removed, moved and resized at 0, with 21 nets rerouted.
+
 In r14, ``signoff run signoff/mpatx_spare.toml --record`` on the release 1.2 layout ended
 ``SIGNOFF PASS`` with 29 checks passed: lock, design, bench, coverage, mutants, gatesim, size,
 equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs,
@@ -607,19 +645,27 @@ What a pass does not cover:
   judged 128 more windows each and passed, with 106,000 and 104,658 markers in 16 such rules
   left unjudged. No other seed was run on the ECO's layout. On the release 1.2 layout the
   default seed left 110,464 such markers unjudged, and seeds 2 and 3 passed on
-  128 other windows each, with 106,841 and 105,793 such markers unjudged.
+  128 other windows each, with 106,841 and 105,793 such markers unjudged. On the release 1.2.1 layout
+  (r15) the default seed left 110,469 unjudged, and seeds 2 and 3 passed with 106,842 and
+  105,794.
 - ASAP7 has no LVS deck. ``lvs`` traced the GDS's metal and vias to the cells' pins and found no
   open or short, but extracted no device, and the SRAMs were taken as their LEF pins.
 - The PDK has no antenna rules, so antenna was not checked.
 - ``gatesim``, ``equiv`` and ``rtl`` hold ``scan_en`` and ``scan_mode`` at 0 and leave
   ``scan_out`` out. The chains are simulated on the final netlist by ``make scan-check``, which
   passed all 24 in r09, and on the ECO's by ``make eco-signoff-own``, which passed all 24 in r13.
-  The release 1.2 netlist passed all 24 in r14 (``make spare-signoff-own``).
-  ``rtl`` compared 905 of its 74,466 points in r09, and 903 on the patched RTL in r13 and r14, by random
+  The release 1.2 netlist passed all 24 in r14 (``make spare-signoff-own``), and the release
+  1.2.1 netlist all 24 with the chain list of ``make metal-chains`` in r15
+  (``make metal-signoff-own``).
+  ``rtl`` compared 905 of its 74,466 points in r09, 903 on the patched RTL in r13 and r14, and 900
+  of 74,469 on the release 1.2.1 RTL in r15, by random
   runs of 20,000 cycles rather than by proof. The project's equivalence proofs, with ``scan_en``
   at 0, found the final netlist equivalent to the RTL in r09 (``make equivalence``) and the ECO's
   final netlist equivalent to the patched RTL (``make eco-equivalence``, run r13), as it did the
-  release 1.2 netlist (``make spare-equivalence``, run r14).
+  release 1.2 netlist (``make spare-equivalence``, run r14). The release 1.2.1 netlist was proved
+  in two steps, the synthesized netlist of its RTL against that RTL and the final netlist against
+  the synthesized netlist (``make metal-equivalence``, run r15), because a proof straight against
+  the RTL ended with no answer.
 - ``crossings`` takes ``scan_en`` and every ``scan_in`` as 0, so it does not search the paths
   along the chains. It took the BIST control as static on the reason given, without checking it.
 - ``gatesim`` ran without cell delays.

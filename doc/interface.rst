@@ -719,7 +719,8 @@ cycle ``c``. Where the order is free, the bench must accept either outcome.
      - The beat on the port stays until it is taken, and nothing is lost for a refusal of any
        length. A response does not enter a packet that is held.
    * - Input stalls
-     - ``s_axis_tready`` is low during reset, sweep and BIST, when the datapath has no credit, when
+     - ``s_axis_tready`` is low during reset, sweep and BIST, when the datapath has no credit and
+       the input stage already holds a beat (it takes one more beat after the credit runs out), when
        the context write buffer could fill (entries in use plus write-backs in flight reach 16),
        when the record-write buffer is nearly full, and when the response queue of the segment
        input is nearly full. The sizes are in the MPATX specification, section Units and

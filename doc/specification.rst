@@ -162,7 +162,8 @@ pending record writes and takes the newest one to that address, if there is one.
 FPDU has appeared on ``m_axis`` is therefore always found. A retransmit read takes its bank ahead
 of a record write, except when the record-write buffer is nearly full. The pending writes then win
 the bank for one cycle per command, so that a stream of commands cannot starve the writes, and
-the command reads in the next cycle.
+the command reads in the next cycle. A write leaves the buffer a cycle before it reaches its
+bank, so a command whose bank takes such a write in the cycle of its grant also waits a cycle.
 
 With a valid record of the same tag, the command queues ``{conn, slot, tag, S, L}`` in the
 4-entry retransmit queue. A command equal to an entry already queued reuses that entry. Otherwise
@@ -993,6 +994,44 @@ clears the routed wires by twice the M1 spacing, in the flavour of the cell west
 filler has it. Gaps near the clock buffers and in the shifter are counted apart. Filler takes the
 rest: gaps of fewer than four sites, which hold no decap cell. The kit gives the decap cells no
 Liberty view, so their capacitance and leakage are in no timing or power figure.
+
+A decap cell takes the flavour of its neighbour because each flavour has its own threshold
+implant. A cell of another flavour in a gap would leave implant slivers narrower than the
+layer's minimum width at both of its edges, whereas a cell of the neighbour's flavour continues
+the neighbour's implant. Of the 65,640 decap cells, 50,816 are RVT (11,950.5 um2, 77.4% of the
+decap area), 10,651 LVT (2,573.9 um2, 16.7%) and 4,173 SLVT (916.8 um2, 5.9%), counted in the
+final DEF of release 1.2.1, which keeps those of release 1.2. The SLVT decap cells leak the most,
+but that leakage is in no figure either.
+
+Release 1.2.1 is the first change on the fabric (section Drop flag). Its net edits are listed in
+``metal/edits.tsv`` and use seven cells of two clusters next to the register block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Spare cell
+     - Use
+   * - ``spare_c054_sdfh_0``
+     - the ``drop_seen`` register, on the ``clk`` leaf of the register block
+       (``clknet_leaf_141_clk``), on scan chain 6 between ``tx_enable`` and ``err_rsp_enable``
+   * - ``spare_c054_nor2_0``
+     - the clear term, from the inverted write enable of ``CONTROL`` and the inverted data bit
+   * - ``spare_c054_nor2_1``
+     - the hold term, flag set and not cleared
+   * - ``spare_c054_inv1_0``, ``spare_c054_ao21_0``, ``spare_c054_inv1_1``
+     - the next state: reset, else the drop event, else the hold term
+   * - ``spare_c055_oa21_0``
+     - the flag into the reply's bit 2 under the read select of ``CONTROL``
+
+Bit 8 of the reply, the revision's new bit, needs no spare cell. Release 1.1 had moved one input of
+the reply's bit 8 gate from the read select of ``VERSION`` to a tie cell, and release 1.2.1 moves
+it back. The register stores the flag itself and gives its complement on QN, as every register of
+the design does. The register is clocked from the leaf net of its neighbours rather than through
+the cluster's spare clock gate, because the flag must see every cycle, and because the gate would
+add a stage of insertion delay that no other register on that branch has. After the change, 1,295 of the
+1,302 spare cells (ties not counted) are left: six cells of ``c054`` and one of ``c055`` are
+used, and every other cell stays on its tie.
 
 
 Budgets

@@ -27,6 +27,13 @@ last section on the ECO's final netlist. The BIST run times of the table below, 
 fail map and address and the 261 cycles after an abort came out as in r09, and the shift
 simulation passed all 24 chains.
 
+Release 1.2 added spare cells and decap cells only. Release 1.2.1 (revision 0x03 in ``VERSION``)
+adds ``CONTROL.drop_seen`` in metal, with a spare flop that joins scan chain 6 between
+``tx_enable`` and ``err_rsp_enable``, so that chain is one flop and one inversion longer (995
+flops). The TAP, the BIST and the other chains are unchanged. In run r15 the shift simulation
+passed all 24 chains of its final netlist with the chain list of ``make metal-chains``, and
+sign-off ``gatesim`` passed the ``bist`` and ``bist_macros`` runs on that netlist.
+
 
 Instructions
 ------------

@@ -93,19 +93,17 @@ metal-equivalence: $(METAL_BUILD)/final/final.v $(METAL_BUILD)/synth/mpatx.v $(M
 	$(call equivalence_run,layout,0)
 	@echo "metal-equivalence: pass"
 
-# Bad cases, none of which may pass: the synthesized netlist of release 1.2.1
-# against the release 1.1 RTL, and the layout netlist against the
-# synthesized netlist of release 1.1, whose proof against that RTL is
-# eco-equivalence's
-metal-equivalence-bad: private SYNTH_DIR := $(METAL_BUILD)/synth
+# Bad case: the release 1.2.1 layout netlist against the synthesized netlist
+# of release 1.1, which sign-off's equiv and rtl checks of release 1.1 hold to
+# its RTL, with registers paired by name. It must end without a proof and
+# name the response queue's bit 68 (the reply's bit 8, VERSION's revision)
+# among the points that differ.
 metal-equivalence-bad: private EQUIVALENCE_DIR = $(shell realpath -m $(METAL_BUILD)/equivalence)
-metal-equivalence-bad: $(METAL_BUILD)/final/final.v $(METAL_BUILD)/synth/mpatx.v $(ECO_BUILD)/synth/mpatx.v
-	@echo "metal-equivalence-bad: the release 1.2.1 synthesized netlist against the release 1.1 RTL, expected to differ"
-	$(call equivalence_prepare,bad_rtl_11,$(METAL_BUILD)/synth/mpatx.v,,eco/rtl.patch)
-	$(call equivalence_run,bad_rtl_11,1)
-	@echo "metal-equivalence-bad: the release 1.2.1 layout netlist against the release 1.1 synthesized netlist, expected to fail"
-	$(call equivalence_prepare_netlists,bad_release_11,$(ECO_BUILD)/synth/mpatx.v,$(METAL_BUILD)/final/final.v)
+metal-equivalence-bad: $(METAL_BUILD)/final/final.v $(ECO_BUILD)/synth/mpatx.v
+	@echo "metal-equivalence-bad: the release 1.2.1 layout netlist against the release 1.1 synthesized netlist, expected to differ"
+	$(call equivalence_prepare_netlists,bad_release_11,$(ECO_BUILD)/synth/mpatx.v,$(METAL_BUILD)/final/final.v,paired)
 	$(call equivalence_run,bad_release_11,fail)
+	$(call equivalence_differs,bad_release_11,entry_q\[68\])
 	@echo "metal-equivalence-bad: pass"
 
 # Routed layers: every changed shape on M2 to M7 or the vias V1 to V6, and a

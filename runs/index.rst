@@ -42,3 +42,6 @@ Records
 - ``r14_release_12.rst``: release 1.2, the spare-cell fabric and decap cells on the routed
   database of release 1.1, the spare-fabric check, its sign-off and whether release 1.1 kept the
   clock tree of 1.0.1.
+- ``r15_release_121.rst``: release 1.2.1, the sticky drop flag made in metal with seven spare
+  cells of release 1.2, its net edits, timing, equivalence proof, bench cases and sign-off, and the
+  integration notes' rule on M1 that it corrected.

@@ -37,6 +37,25 @@ mpatx_eco,setup_slack_ns,0.008454
 mpatx_eco,synth_cells,59807
 mpatx_eco,timed_endpoints,220665
 mpatx_eco,wire_length_um,862714
+mpatx_metal,bench_cycles,2400
+mpatx_metal,bench_latency_cycles,16
+mpatx_metal,bench_throughput_gbps,400
+mpatx_metal,bench_traffic_end_ns,1838.4
+mpatx_metal,bench_traffic_start_ns,288.9
+mpatx_metal,cell_area_um2,15003.4
+mpatx_metal,core_area_um2,62675.3
+mpatx_metal,die_area_um2,62831.6
+mpatx_metal,excepted_endpoints,1234
+mpatx_metal,exceptions,14
+mpatx_metal,hold_slack_ns,0.008666
+mpatx_metal,max_delays_ns,4.64
+mpatx_metal,multicycles,3
+mpatx_metal,period_ns,0.64
+mpatx_metal,power_mw,126.906
+mpatx_metal,setup_slack_ns,0.008415
+mpatx_metal,synth_cells,59852
+mpatx_metal,timed_endpoints,220674
+mpatx_metal,wire_length_um,864350
 mpatx_spare,bench_cycles,2400
 mpatx_spare,bench_latency_cycles,16
 mpatx_spare,bench_throughput_gbps,400

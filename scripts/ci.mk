@@ -60,8 +60,8 @@ ci-metal: metal-source
 	@echo "ci: sign-off of the release 1.2.1 sources and bench"
 	signoff run $(METAL_CONFIG) --only $(METAL_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci-metal
 	@echo "ci: the metal-only change, its proof and its checks"
-	$(MAKE) metal-final metal-equivalence metal-layers metal-check metal-mutants
-	@echo "ci-metal: signoff --only $(METAL_CI_CHECKS) on release 1.2.1, metal-final, metal-equivalence, metal-layers, metal-check, metal-mutants" >> $(CI_PASSED)
+	$(MAKE) metal-final metal-equivalence metal-equivalence-bad metal-layers metal-check metal-mutants
+	@echo "ci-metal: signoff --only $(METAL_CI_CHECKS) on release 1.2.1, metal-final, metal-equivalence, metal-equivalence-bad, metal-layers, metal-check, metal-mutants" >> $(CI_PASSED)
 
 # Constraints and taps on the placed database
 ci-early:
