@@ -343,6 +343,10 @@ left 110,469 such markers unjudged (110,464 on release 1.2). ``make metal-views`
 hand-off views of the final database and read each back, and its three bad cases failed as they
 should (``views-check: pass``).
 
+The release run, ``signoff run signoff/mpatx_metal.toml -j 8 --release`` on commit af9db0d,
+the commit that records r15 (30 min 29 s), ended ``SIGNOFF PASS mpatx_metal: 30 passed``, with
+``record`` passing 21 of 21 items: every recorded figure equals r15's.
+
 Not run or open
 ---------------
 
