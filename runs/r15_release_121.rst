@@ -350,7 +350,10 @@ the commit that records r15 (30 min 29 s), ended ``SIGNOFF PASS mpatx_metal: 30 
 Not run or open
 ---------------
 
-- No clean-checkout ``make signoff`` of release 1.2.1 has been run yet.
+- ``.ci/run`` in a fresh clone of commit a888387, with HOME unset, passed 7 of 7 steps in
+  42 min 13 s, the new ``ci-metal`` among them, and its clean build gave the same final DEF of
+  release 1.2.1 byte for byte (sha256 17f68fed4bb0...). A clean-checkout ``make signoff`` of
+  release 1.2.1 was not run, for lack of time.
 - The reference model leaves ``drop_seen`` unchecked for 32 cycles after a drop or a clearing
   write, where the interface lets the order be free; a drop held longer in the input stage with a
   read behind it could make the model report a false error. The set-over-clear priority is caught
